@@ -261,8 +261,8 @@ The external memory is a 2M x 16 synchronous flow-through SRAM. On a rising edge
 ``mem_ce_n`` = 0 it writes ``mem_dq`` to ``mem_addr`` if ``mem_we_n`` = 0, and reads ``mem_addr`` if ``mem_we_n`` = 1.
 The read word is driven on ``mem_dq`` while ``mem_oe_n`` = 0, valid from 1.5 to 5.5 ns after the edge as seen at
 ``mem_fb_clk``, and held until 1.5 ns after the next edge. The chip drives ``mem_dq`` only in cycles in which it writes,
-keeps ``mem_oe_n`` = 1 in those cycles, and leaves one idle cycle between the last read data and its first driven
-cycle.
+keeps ``mem_oe_n`` = 1 in those cycles, and leaves three idle cycles between its last read and its first driven
+cycle, so that the read data of any board loop up to about 20 ns has left the bus.
 
 The address is ``{dlci[9:0], offset[10:0]}``.
 

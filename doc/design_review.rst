@@ -1,0 +1,159 @@
+DEMMIN-LZS design review
+========================
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it.
+Rows R1 to R14 are the faults recorded in the DEMMIN-LZS plan review, and rows R15 to R20 were found in a second reading
+of the plan. Each row gives the case that fails, its severity, the fix now in the design (``doc/spec.rst`` and
+``doc/interface.rst``) or the reason for none, and the test or run that covers it. A cover stays marked planned until
+its run has passed, and the table is updated as tests land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - After a 180-byte frame the write position is 2 modulo 4. A preload of 32 whole words then sets the window two
+       bytes off or takes in two stale bytes, and at W = 192 it fills only 128 of the 192 offsets while the previous
+       DLCI's bytes stay marked valid.
+     - The preload takes the W newest bytes, W/4 + 1 words back from the word with the newest byte, shifted by the
+       write position modulo 4. The valid mask is the smaller of the fill and the bytes preloaded.
+     - Bench run with a DLCI change on every frame and frame lengths of all four residues modulo 4, every output
+       decoded and compared (planned).
+   * - R2
+     - serious
+     - A literal followed by 177 zero bytes makes a 61-bit match token, which overflows the 64-bit accumulator when
+       25 bits are already held. A 1,597-byte match makes a 441-bit token.
+     - Tokens carry a count of ``1111`` nibbles and the final nibble through a FIFO, and the packer expands them at
+       up to 32 bits a cycle.
+     - Bench run with runs of 8, 22, 23, 67, 68, 83 and 1,597 equal bytes at 7-bit and 11-bit offsets (planned).
+   * - R3
+     - serious
+     - A core-side reset after the first drain burst leaves the memory copy half new, and the next frame on that DLCI
+       is compressed against it with an advancing sequence number. A frame-side reset that zeroes the buffer pointers
+       while the engine still reads leaves a pointer gap that no FIFO can close.
+     - Each buffer side keeps a committed pointer that moves only at frame boundaries, and a reset rewinds that side
+       to it. The core-side reset keeps the slot tags and gives every resident DLCI a reset pending.
+     - Bench runs with each soft reset alone and both together, mid-frame on each side and mid-drain, each followed by
+       an access in the first cycle after the reset ends (planned).
+   * - R4
+     - serious
+     - In shift mode a 0, 1, 0, 1 pattern through a reset synchronizer's output flop clears every core flop every
+       second cycle. A 1 shifted into a ring soft-reset bit does the same.
+     - In test mode every asynchronous reset comes from the ``rst_n`` pad through a multiplexer, and the soft resets
+       are gated off.
+     - Scan shift simulation through all eight chains with alternating and random patterns (planned).
+   * - R5
+     - serious
+     - With frames A, B, B queued, the third request finds B neither active nor draining and loads it from memory
+       without the second frame's bytes. With A, B, A the third request is told to keep a slot that is about to drain.
+     - One request is outstanding. It is issued at the rotation and judged against the roles its frame will meet.
+     - Bench sequences A, B, B and A, B, A and A, B, C, A, and the slot ownership model check (planned).
+   * - R6
+     - serious
+     - With frames A, A the second request reads the directory before the first frame's sequence number and write
+       position are written back, so both frames carry the same sequence number and overwrite each other's history.
+     - While a DLCI is resident its tag holds the live entry, which is written back when the slot is released. The
+       directory is read only for a DLCI in no slot.
+     - Bench run with long same-DLCI runs checking every sequence number, and the directory pipeline model check
+       (planned).
+   * - R7
+     - serious
+     - A north-edge address bit driven from a controller 2 mm away, against a ``mem_clk`` driver 0.5 mm away, has
+       0.17 ns of setup slack, and -0.13 ns with derating on the unshared rising and falling trees.
+     - Every memory output comes from a flop beside its pad, and ``mem_clk`` from an inverter on the same leaf level
+       followed by about 1 ns of delay cells. The margins are derived from the kit in ``doc/spec.rst``, section
+       Budgets.
+     - Sign-off timing of the memory ports at both corners (planned).
+   * - R8
+     - serious
+     - The directory SRAM powers up with random contents, so a DLCI can have a random enable and fill and be
+       compressed against random memory while the peer starts empty.
+     - After ``rst_n`` the directory is cleared with 1,024 writes. Frames and ring commands wait until it is done,
+       and ``READY`` shows when.
+     - Four-state reset simulation, and a bench run that sends a frame in the first cycle that ``READY`` allows
+       (planned).
+   * - R9
+     - minor
+     - A 1,600-byte incompressible frame becomes 1,805 bytes, more than the chip's own input limit.
+     - No fallback to an uncompressed frame. The framer must accept output frames of up to 1,806 bytes, as the
+       interface states.
+     - Bench run with a maximum-length random frame (planned).
+   * - R10
+     - minor
+     - A hash candidate that is not word-aligned needs a second word, and with one lookup a cycle about half the
+       lookups are lost. The directory had no write position, so it was lost at the first wrap.
+     - The decision stage lags the lookahead by at least 14 cycles. Directory entries hold an 11-bit write position
+       and a wrapped flag.
+     - Compression figure of the workload run, and a bench run past the 2 KB wrap (planned).
+   * - R11
+     - minor
+     - The frame inputs need about 1.6 ns of added delay to meet 2 ns of hold against 3.5 ns of insertion, not
+       1 ns.
+     - Three ``sg13g2_dlygate4sd3_1`` cells on each input (1.78 ns at the slow corner).
+     - Sign-off hold on ``fin_*`` and ``fout_ready`` at both corners (planned).
+   * - R12
+     - minor
+     - The memory hold margin is about 2.8 ns at the slow corner, not over 4 ns, because the input pad's 0.55 ns of
+       duty-cycle distortion moves the inverted edge.
+     - The distortion is stated and the fixed delay allows for it. The derated margins are in ``doc/spec.rst``.
+     - Sign-off hold on the memory ports at both corners (planned).
+   * - R13
+     - minor
+     - At 2 ns per 1.5 mm the clock run to slot 0's history takes 3.2 ns against 2.2 ns budgeted, and that bank is
+       about 1.6 mm from the engine, not within 1.5 mm.
+     - Buffered wire is taken as 0.5 ns/mm and the farthest bank at 1.7 mm, and the insertion budget is split as pad
+       0.3, trunk 1.2, branch and gate 1.0 and leaf 0.5 ns.
+     - Insertion-delay script and the placed timing of the slot paths (planned).
+   * - R14
+     - minor
+     - A 4 mA output pad gives 14.2 ns from clock to output at 10 pF, over 12 ns.
+     - 16 mA pads on every frame and memory output.
+     - Sign-off output budgets (planned).
+   * - R15
+     - serious
+     - Nothing tells the ``mem_fb_clk`` side which edges carry read data. A read latency tuned for one board delay
+       picks the word before or after the right one on a board with another delay.
+     - The read FIFO is written on every ``mem_fb_clk`` edge, and the latency is measured with two marker words
+       after every reset of the core side.
+     - Bench runs at several board delays spread over one clock period, after ``rst_n`` and after ``RESET_CORE``,
+       checking every word read (planned).
+   * - R16
+     - serious
+     - A soft reset that asserts asynchronously inside an SRAM's setup or hold window can let a write go through with
+       a partly cleared address, for example into the memory copy of a DLCI that is not resident.
+     - The soft resets assert synchronously to each domain's clock, and their nets are timed by the recovery and
+       removal checks.
+     - Bench run with ``RESET_CORE`` in each cycle of a drain burst, checking that no other DLCI's memory changed, and
+       sign-off recovery and removal timing (planned).
+   * - R17
+     - serious
+     - A reset request that arrives while a context is loading could be acknowledged on a history that was never
+       cleared, so the peer resynchronizes to the wrong bytes.
+     - The reset state is sampled again when the slot becomes active, and a set bit starts the frame from an empty
+       history with R = 1.
+     - Bench run with ``RESET_REQ`` in each cycle of a load, and the slot ownership model check (planned).
+   * - R18
+     - serious
+     - If bytes entered the history at the lookahead stage, the far hash candidates (offsets 2,030 to 2,047) would be
+       overwritten before their compare, and the encoder would emit matches that the decoder resolves to other bytes.
+     - A new byte enters the history only at the decision stage.
+     - Bench run on a wrapped history with matches at offsets 2,030 to 2,047, every output decoded (planned).
+   * - R19
+     - serious
+     - The committed buffer pointers jump by a whole frame at a time, so several bits change at once and a Gray-coded
+       crossing can deliver a value that was never sent.
+     - Each committed pointer crosses as a held word with a toggle handshake.
+     - Sign-off clock-domain crossing check, and a bench run of back-to-back 3-byte and 1,600-byte frames with resets
+       of each side during transfers (planned).
+   * - R20
+     - serious
+     - Scan capture (``test_mode`` 1, ``scan_en`` 0) is timed in neither the ``func`` nor the ``shift`` SDC, so
+       capture paths, including those between domains, could fail on good parts.
+     - A capture SDC at each level, closed for setup and hold at both corners. This is planned for the second pass.
+     - Sign-off timing in capture mode at both corners (planned, second pass).

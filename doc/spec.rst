@@ -1,0 +1,757 @@
+DEMMIN-LZS specification
+========================
+
+DEMMIN-LZS compresses Frame Relay traffic for up to 1,024 circuits (DLCIs) with Stac LZS in the FRF.9 framing. Frames
+arrive from the board's framer on an 8-bit bus, are compressed against the history of their DLCI, and leave on a second
+8-bit bus. Each DLCI owns a 2 KB history and a 512-entry hash-head table in an external 2M x 16 synchronous SRAM. Three
+context slots on the chip hold the contexts in use, so that one DLCI is compressed while the next is loaded and the one
+before is written back. The chip is built in IHP SG13G2 with a pad ring of 91 pads, nine two-port SRAMs and about
+30,000 cells, and its core runs at 100 MHz.
+
+The pins, frame formats, ring commands and resets as the board sees them are specified in ``doc/interface.rst``, and the
+signals between units in ``doc/units.rst``. This document describes the design behind them and derives its sizes and
+margins.
+
+Data flow
+---------
+
+A frame enters on the ``fin`` bus in the ``frame_clk`` domain and is written, four bytes to a word, into the input
+buffer. Every frame starts on a word boundary. The header parser reads the Q.922 address of the oldest waiting frame
+and asks the context manager for that DLCI's context. While the engine compresses the current frame, the prefetch
+engine loads the requested context into the free slot and the writeback engine drains the slot of the frame before.
+When the load is done and the engine is idle, the slots rotate and the engine compresses the new frame from the input
+buffer into the output buffer, one byte per core cycle. The frame output interface sends finished frames in arrival
+order on the ``fout`` bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 16 28
+
+   * - Unit
+     - Modules
+     - Clock
+     - Memories
+   * - Frame input and parser
+     - ``frame_rx``, ``in_buffer``, ``header_parser``
+     - frame_clk, core_clk
+     - input buffer, 512x32
+   * - Context manager
+     - ``context_manager``, ``directory``
+     - core_clk
+     - directory, 1024x32
+   * - Prefetch and writeback
+     - ``ctx_loader``, ``ctx_drainer``, ``mem_ctrl``, ``mem_rd_fifo``, ``slot_xbar``, ``slot_bank`` (x3)
+     - core_clk, mem_fb_clk
+     - per slot a 512x32 history and a 512x16 head table
+   * - Matcher, encoder and packer
+     - ``lzs_engine`` (hardened)
+     - core_clk
+     - none
+   * - Frame output
+     - ``out_buffer``, ``frame_tx``
+     - core_clk, frame_clk
+     - output buffer, 512x32
+   * - Register ring
+     - ``ring_if``
+     - ring_clk, core_clk
+     - none
+   * - Clocks, resets and test
+     - ``clock_reset``, ``scan_pins``
+     - all
+     - none
+
+All nine SRAMs are the kit's two-port macros behind the wrappers in ``rtl/lib``. Port A only reads and port B only
+writes. The macros define no result for a read and a write of one address in the same cycle, so every unit arranges
+never to use such a read.
+
+As an example, take a 180-byte frame on DLCI 100 that follows a frame on DLCI 37. When DLCI 37's frame becomes active,
+the parser already asks for DLCI 100. DLCI 100 is in no slot, so its directory entry is read and the loader starts to
+fetch its 1,536 memory words into the free slot, interleaved in bursts with the drainer, which is writing back the
+DLCI that was active before DLCI 37. DLCI 37's frame takes about 250 cycles, and the swap about 3,150 (section
+Budgets). When both are finished, DLCI 100's slot becomes active and DLCI 37's slot starts to drain.
+
+Frames
+~~~~~~
+
+An input frame is at most 1,600 bytes, two of them the Q.922 address. An enabled DLCI's output frame has six header
+bytes and the LZS stream of the 1,598-byte payload. A literal costs 9 bits, so the worst stream is
+1,598 x 9 + 9 = 14,391 bits, or 1,799 bytes, and the largest output frame is 1,805 bytes. The framer must accept output
+frames of 1,806 bytes, which leaves one byte spare. One such frame fits each 2 KB frame buffer. The engine is started
+only when the output buffer has room for the frame's largest possible output, so it never stalls on the output.
+
+Context slots
+-------------
+
+Each slot has one of three roles at a time: active (in the engine), loading (being filled for the next frame) or
+draining (being written back after its frame). The context manager keeps a tag for each slot with its DLCI, its role
+and a copy of the DLCI's directory entry (enable, 2-bit reset state, sequence number, 11-bit write position and a
+wrapped flag). While a DLCI is resident, its tag is the only live copy of the entry. Frames and ring commands update
+the tag, and the tag is written back to the directory when the slot is released. The directory is read only for a DLCI
+that is in no slot.
+
+Only one context request is outstanding. The parser issues the request for frame k + 1 when frame k becomes active,
+and the context manager judges it against the roles that frame k + 1 will meet:
+
+* The same DLCI as frame k keeps the active slot, and nothing moves.
+* A DLCI in the draining slot revives that slot. The drain stops and the slot is drained in full later.
+* Any other DLCI takes the free slot once its drain has finished.
+
+A DLCI with a reset pending is not loaded. Instead, its slot's head table is cleared with 512 writes on port B and its
+fill is set to zero. The reset state is sampled once more when the slot becomes active, because a ``RESET_REQ`` can
+arrive while the context is loading. If the bit is set at that point, the engine starts with ``ctl_reset`` and the
+frame carries R = 1 with sequence number 0. Head entries left from the loaded context are then harmless, since every
+candidate is checked against the fill and compared byte for byte before it is used.
+
+After ``rst_n`` the context manager clears the directory with 1,024 writes (10.24 us) before it takes a frame or a ring
+command. A core-side reset keeps the tags, and every DLCI that was resident gets a reset pending, because its slot and
+memory copies may be half written.
+
+The message protocol between the parser, the context manager, the loader, the drainer and the engine follows.
+
+.. include:: context_protocol.rst
+
+Matcher and encoder
+-------------------
+
+The engine's window holds the last W bytes of the active history (parameter ``WINDOW_BYTES``). For every new byte it
+computes ``eq[i] = (window[i] == byte)`` at each offset, ``alive = match & eq`` and ``extend = OR(alive)``. The match
+vector becomes ``alive`` if ``extend`` is set and ``eq & valid`` otherwise. The valid mask covers the offsets up to the
+smaller of the history fill and the bytes preloaded, so a new or reset context never matches stale bytes. This update
+is a single-cycle loop, because each byte decides whether the current match goes on. The byte register is replicated
+so that no copy drives more than 16 comparators. A priority encoder gives the offset of a finished match one cycle
+later.
+
+At the start of each frame the window is preloaded with the W newest history bytes, no more and no fewer. These are
+W/4 + 1 words counted back from the word that holds the newest byte, shifted by the write position modulo 4.
+
+Offsets from W to 2,047 are found by a hash search. A 9-bit hash of the next three bytes reads the head table, whose
+entries are ``{valid, position[10:0]}``, and each position writes itself back. The candidate word is then read from the
+history and compared. A long match continues with one history read every four bytes, and these reads win over new
+lookups. A lost lookup costs only compression. Candidates closer than W, beyond the fill, or read from a head address
+written in the last four cycles are dropped. A candidate whose first word holds fewer than three of its bytes needs
+the next word as well, so the decision stage runs at least 14 cycles behind the lookahead stage.
+
+A new byte enters the history only at the decision stage. If it were written at the lookahead stage, it would replace
+the byte 2,048 positions back before the candidates that still need that byte were compared. With the 14-cycle lag and
+the four-cycle read, those are the candidates at offsets 2,030 to 2,047.
+
+A slot access takes four cycles at every slot:
+
+1. The engine's address register drives the crossbar and the SRAM address pins of the active bank.
+2. The SRAM read lands in the bank's read register beside the macro.
+3. That register drives the return multiplexer into the engine's input register.
+4. The engine compares.
+
+Head table reads take the same path. The directory's read data go into a register before any logic.
+
+The encoder turns matches and literals into LZS tokens. A match's offset is known only when the match ends, and a long
+match's length code grows by 4 bits every 15 bytes (441 bits for 1,597 bytes). Tokens therefore pass through a small
+FIFO as flag, offset, a count of ``1111`` nibbles and the final nibble, and the packer expands them into a 64-bit
+accumulator at up to 32 bits a cycle, writing 32-bit words. A long match leaves the packer one idle cycle for each of
+its bytes, so the FIFO never falls behind.
+
+External memory
+---------------
+
+The context memory is addressed as ``{dlci[9:0], offset[10:0]}``, with the history at offsets 0 to 1,023 and the head
+table at 1,024 to 1,535. The memory controller gives the bus to the loader and the drainer in bursts of 512 words and
+leaves at least three idle cycles between a read and a write. Every output to the memory (address, controls, write
+data and the data output enables) comes from a flop placed beside its pad.
+
+``mem_clk`` is ``core_clk`` inverted by a ``clock_inv`` on the same leaf level of the tree as the pad flops, followed
+by two ``delay_cell`` instances. The inversion puts the memory's clock edge half a cycle after the data launch, and the
+delay centres the SRAM's setup and hold window (section Budgets).
+
+Read data return on the board with ``mem_fb_clk``, whose phase against ``core_clk`` depends on the board. No strobe
+marks which ``mem_fb_clk`` edges carry read data, so ``mem_rd_fifo`` captures the data pads on every ``mem_fb_clk``
+edge and writes every capture into its 8-entry FIFO. The core side reads one entry every cycle. After a reset it waits
+for the synchronized write pointer to move and then starts its own read pointer three to five entries behind it.
+Because ``mem_fb_clk`` is ``core_clk`` returned over the board, the two have the same frequency, and the distance
+stays fixed until the next reset.
+
+Which FIFO word answers a read is found by calibration after every reset of the core side, including ``rst_n``. The
+controller writes the marker words ``0xA5C3`` and ``0x5A3C`` to offsets 1,536 and 1,537 of DLCI 0, reads them back, and
+watches the FIFO output for 31 cycles. The read latency is where the pair last appears in that window, because the
+chip's own marker writes also pass the data pads and appear earlier. A latency from 2 to 25 cycles is accepted.
+Otherwise the calibration repeats and ``READY`` stays 0. A fixed latency would be right for one board delay and one word
+off for another, which is why the latency is measured instead of set.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Data
+     - From, to
+     - Method
+   * - Input frames
+     - frame_clk, core_clk
+     - The input buffer SRAM and the descriptor FIFO hold the data. Each side sends its committed pointer to the
+       other as a held word with a toggle handshake.
+   * - Output frames
+     - core_clk, frame_clk
+     - as for input frames
+   * - Read data
+     - mem_fb_clk, core_clk
+     - 8-entry FIFO written on every edge, read pointer set once after each reset
+   * - Ring commands and status
+     - ring_clk, core_clk
+     - held 32-bit word with a toggle handshake, each way
+   * - Counter events
+     - frame_clk, core_clk
+     - pulse turned into a toggle, then ``sync_bit``
+   * - Soft resets
+     - core_clk, frame_clk and mem_fb_clk
+     - toggle request to a sequencer in the target domain, toggle acknowledge back
+   * - ``rst_n``
+     - pad, every domain
+     - asynchronous assertion, release through ``reset_sync``
+
+A committed pointer moves only at a frame boundary, where it jumps by a whole frame. Several of its bits change at once,
+so Gray coding would not protect it. The sending side instead holds the pointer in a register, flips a toggle, and does
+not change the register until the toggle comes back. A frame boundary that falls during a handshake only updates the
+value sent next, so no boundary is lost, even with back-to-back 3-byte frames. The word paths are bounded with
+``set_max_delay`` of one period of the receiving clock, so the word is stable before the synchronized toggle is seen.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 16 30
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+     - Reaches
+   * - core_clk
+     - pad
+     - 10 ns
+     - 0.30, 0.05 ns
+     - core logic, engine, slot banks, directory, core ports of the frame buffers
+   * - frame_clk
+     - pad
+     - 20 ns
+     - 0.60, 0.05 ns
+     - ``fin`` and ``fout`` logic, frame ports of the frame buffers
+   * - mem_fb_clk
+     - pad
+     - 10 ns
+     - 0.30, 0.05 ns
+     - read data capture and the write side of its FIFO
+   * - ring_clk
+     - pad
+     - 100 ns
+     - 0.30, 0.05 ns
+     - ring shift and holding registers
+   * - mem_clk
+     - generated on the ``mem_clk`` port
+     - 10 ns
+     - 0.30, 0.05 ns
+     - the external SRAM (forwarded ``core_clk``, inverted)
+   * - scan_clk
+     - ``core_clk`` pad, test mode
+     - 40 ns
+     - 0.30, 0.05 ns
+     - every flop
+
+The four pad clocks are asynchronous to each other. In test mode the ``clock_mux`` instances in ``clock_reset`` put
+every domain on the ``core_clk`` pad. Clock gates (``clock_gate``, test enable on ``scan_en``) sit on every register
+group with an enable. The insertion delay from the clock pin to every flop and SRAM clock pin is at most 3.5 ns in the
+core and frame domains, and the ``mem_fb_clk`` tree is kept under 1.2 ns (section Budgets).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Operation
+   * - ``func``
+     - 0
+     - 0
+     - every domain on its own clock
+   * - ``shift``
+     - 1
+     - 1
+     - every flop on ``scan_clk`` at 25 MHz, eight chains from ``fin_data[i]`` to ``fout_data[i]``
+   * - capture
+     - 1
+     - 0
+     - every flop on ``scan_clk`` at 25 MHz with its functional input selected
+
+The engine brings four chains of its own out through ports, and the top balances all eight within 10% of each other.
+In test mode every asynchronous reset comes straight from the ``rst_n`` pad and the ring's soft resets have no effect,
+so a shifted pattern never resets a flop.
+
+In capture mode all domains run on one clock, so the paths between domains become ordinary timed paths. Their setup and
+hold, like every other capture path, must be closed at the slow and fast corners with a capture SDC at each level. The
+first pass has SDCs for ``func`` and ``shift`` only, and the capture SDC is planned for the second pass. Until then,
+capture timing is not checked.
+
+Where a chain passes from one domain's tree to another, the two trees can differ by nanoseconds in shift mode. Such a
+step needs a lock-up latch or its own hold fix, and is checked by the shift-mode sign-off timing.
+
+Resets
+------
+
+``rst_n`` asserts every domain at once, and each domain leaves reset through its own ``reset_sync``. The ring can also
+reset the frame side alone (``frame_clk`` logic) or the core side alone (``core_clk`` and ``mem_fb_clk`` logic). The
+effect of each reset at the pins is specified in ``doc/interface.rst``, section Resets.
+
+The soft resets come from a flop in each domain, so they assert and release on that domain's clock edge. An
+asynchronous assertion could land inside an SRAM's setup or hold window and let a write go through with a partly
+cleared address, for example into the memory copy of a DLCI that is not resident. With a synchronous assertion the
+write enables and the address flops change together at one edge. The reset nets are timed like data, by the recovery
+and removal checks. ``rst_n`` needs no such care, because after it every DLCI starts empty and nothing that was in a
+memory is read again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 1 us low, every clock running
+     - Assertion is asynchronous, so the flops themselves need only nanoseconds. The length covers what is in flight
+       when the pin falls. A memory read returns at most 25 core cycles (250 ns) after it was issued, and 1 us is also
+       ten periods of the slowest clock (``ring_clk``), so nothing from before the reset reaches the logic after it.
+   * - frame side
+     - 16 ``frame_clk`` cycles, timed by the chip
+     - This is several times the depth of the frame-side pipelines and of the synchronizers that report the reset to
+       the core side. The committed pointers and their handshakes are on the hard reset and keep running.
+   * - core side
+     - 16 ``core_clk`` cycles and 16 ``mem_fb_clk`` cycles, timed by the chip
+     - The 16 cycles cover the engine's 14-cycle lookahead-to-decision distance. The ``mem_fb_clk`` side starts its own
+       16 cycles after its synchronizer, and the core side is released only when that side has finished. The read
+       calibration (about 45 cycles) follows, and ``READY`` returns after it.
+
+While logic is in reset, or the directory is being cleared, its ports accept nothing, so ``fin_ready`` and
+``fout_valid`` are 0 and ``mem_ce_n`` is 1.
+
+Floorplan
+---------
+
+The die has 91 pads of 80 x 180 um, with 70 um bond pads outside them. Each side carries one core pair (VDD, VSS) and
+one I/O pair (IOVDD, IOVSS). The SRAMs are one-edge strips along the core edges with their pins facing the centre, and
+the slot banks lie between the memory pads and the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Side
+     - Signals
+     - Pads with supplies
+   * - North
+     - ``mem_addr[20:0]``
+     - 25
+   * - East
+     - ``mem_dq[15:0]``, ``mem_ce_n``, ``mem_we_n``, ``mem_oe_n``, ``mem_clk``, ``mem_fb_clk``
+     - 25
+   * - South
+     - ``fout_data[7:0]``, ``fout_valid``, ``fout_sof``, ``fout_eof``, ``fout_ready``, ``ring_clk``, ``ring_in``,
+       ``ring_out``, ``ring_load``, ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 24
+   * - West
+     - ``frame_clk``, ``fin_data[7:0]``, ``fin_valid``, ``fin_sof``, ``fin_eof``, ``fin_ready``
+     - 17
+
+.. code-block:: text
+
+                      north pads: mem_addr[20:0]
+        +-------------------------------------------------------+
+        | [ slot 0 history  ][ s0 head ][ slot 1 history  ]     |
+        |                                       mem_ctrl [s1 h] |
+   west | [input ]                                       [    ] | east: mem_dq
+   fin  | [buffer]  header_parser                        [ s2 ] | mem controls
+        | [      ]  frame_rx          lzs_engine         [hist] | mem_clk
+        |                                                [    ] | mem_fb_clk
+        | frame_tx    context_manager                    [s2 h] |
+        |        [ output buffer ][ directory ]  ring_if        |
+        +-------------------------------------------------------+
+        frame_clk at the south end of the west side
+        south pads: fout west of core_clk, then core_clk, rst_n,
+        test_mode, scan_en and the ring pads east of it
+
+The engine sits just east of the centre with its slot pins on its north and east edges, its byte input on the west and
+its output on the south. The memory controller fills the inner north-east corner, with its output flops beside their
+pads. The input buffer stands on the west edge beside the frame input pads. The output buffer and the directory lie
+along the south edge, the output buffer towards the frame output pads and the directory towards the ring pads.
+``core_clk`` is in the middle of the south side and ``frame_clk`` at the south end of the west side. The DEMMIN-LZS
+architecture (section Pads and floorplan) does not order the east pads. We place ``mem_fb_clk`` in the middle of the
+``mem_dq`` pads, so that no read capture flop is more than about 0.7 mm of tree away, and ``mem_clk`` next to it.
+
+The core grid is a TopMetal1 and TopMetal2 ring fed from the four core supply pairs, with Metal1 followpins, TopMetal1
+vertical and TopMetal2 horizontal straps, and Metal5 straps across each SRAM's Metal4 supply pins, joined to TopMetal1.
+The engine has Metal1 rails and TopMetal1 straps with its supply pins on TopMetal1, which the top reaches from TopMetal2
+by vias. Signals use Metal1 to Metal5. Any TopMetal2 line wider than 5 um keeps 5 um from a line that runs beside it for
+more than 50 um (the kit's TM2.bR), in the ring as well as the straps.
+
+Budgets
+-------
+
+The figures below are read from the kit's Liberty tables. The slow corner is 1.08 V and 125 C with the pads at 3.0 V,
+and the fast corner is 1.32 V at -40 C (SRAMs at -55 C) with the pads at 3.6 V. Cell delays are taken at a 0.1 ns input
+slew and the stated load. No netlist or layout existed when they were derived, so wire lengths, tree delays and gate
+choices are our estimates, and the sign-off timing of the placed and routed design replaces them. Late paths get 5%
+derating and early paths 5% less.
+
+Throughput and the slot swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 180-byte frame is 1,440 bits, which at the DS3 rate of 44.736 Mbit/s lasts 32.19 us, or 3,218 whole core cycles. A
+swap loads 1,024 history words and 512 head words and drains as many, which is 3,072 data cycles on the memory bus.
+With bursts of 512 words there are at most six read-to-write turnarounds per swap, budgeted at 6 cycles each, and
+40 cycles are allowed for pipeline start and the read latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Core cycles
+   * - data words, 1,536 each way
+     - 3,072
+   * - six turnarounds of 6 cycles
+     - 36
+   * - pipeline start and read latency
+     - 40
+   * - swap
+     - 3,148
+   * - allowed for a swap
+     - 3,200
+   * - DS3 time of a 180-byte frame
+     - 3,218
+
+The swap keeps 52 cycles against its allowance and 70 cycles (2.2%) against the frame time. Compressing a 180-byte
+frame takes about 180 cycles, plus the window preload (W/4 + 1 words, 33 at W = 128 and 49 at W = 192) and about
+30 cycles of pipeline. It overlaps the swap, so the memory sets the rate at any window depth. The throughput run of the
+testbench offers back-to-back 180-byte frames, each on a DLCI whose history is not empty, so that every swap makes a
+full load. It prints ``FIGURE frame_cycles N``, the mean core cycles between output frames in steady state, and the
+target is 3,218 or less.
+
+Slot access path
+~~~~~~~~~~~~~~~~
+
+Buffered wire costs about 0.5 ns/mm at the slow corner. With the platform's signal wire (2.07 ohm/um, 0.173 fF/um) and
+``sg13g2_buf_8`` repeaters every 0.5 mm, a segment takes 0.19 ns in the cell and 0.05 ns in the wire, which is
+0.48 ns/mm (0.26 ns/mm at fast). The farthest bank pin (slot 0 history) is about 1.7 mm from the engine's pins, so
+each long leg takes about 0.85 ns. The kit's figures for the macros and the flops are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Slow
+     - Fast
+   * - 512x32 clock to data (0.1 ns clock slew, 5 fF)
+     - 6.60 ns
+     - 2.42 ns
+   * - 512x16 clock to data
+     - 6.41 ns
+     - 2.35 ns
+   * - 1024x32 clock to data
+     - 7.46 ns
+     - 2.75 ns
+   * - address setup (whole table)
+     - -0.07 ns at most
+     - 0.12 ns at most
+   * - enable setup (``A_MEN``, whole table)
+     - 0.97 ns at most
+     - 0.51 ns at most
+   * - address hold (whole table)
+     - 1.38 ns at most
+     - 0.64 ns at most
+   * - ``sg13g2_dfrbp_1`` clock to output, setup
+     - 0.36 to 0.42 ns, 0.21 ns
+     - 0.17 ns, 0.09 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Cycle
+     - Path at the slow corner
+     - Needs
+     - Slack
+   * - 1
+     - register 0.42, crossbar 0.50, wire 0.85, enable setup 0.97, derating 0.09, uncertainty 0.30, skew 0.30
+     - 3.43 ns
+     - 6.6 ns
+   * - 2
+     - SRAM 6.60, derating 0.33, register setup 0.21, uncertainty 0.30
+     - 7.44 ns
+     - 2.6 ns
+   * - 3
+     - register 0.42, return multiplexer 0.50, wire 0.85, derating 0.09, setup 0.21, uncertainty 0.30, skew 0.30
+     - 2.67 ns
+     - 7.3 ns
+   * - directory
+     - SRAM 7.46, derating 0.37, register setup 0.21, uncertainty 0.30
+     - 8.34 ns
+     - 1.7 ns
+
+The SRAM read (cycle 2) is the tightest step, and the wire legs keep more than 6 ns of slack each. Merging cycles 2
+and 3 would leave only about 0.4 ns at the farthest bank before any routing detour, so the read register sits beside
+the macro and the access stays at four cycles. The address hold of up to 1.38 ns is
+longer than a local register and multiplexer (about 0.55 ns), so the short paths from the loader, the drainer and the
+bank's own registers get hold buffers (``sg13g2_dlygate4sd3_1``, 0.61 ns at slow and 0.28 ns at fast).
+
+Match loop
+~~~~~~~~~~
+
+The loop runs from the replicated byte register through the comparators, the W-wide OR and the fan-out of ``extend``
+back to the match register. The table is our gate-level estimate from the Liberty delays, with about 300 um of wire
+along the reduction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 15 15
+
+   * - Step
+     - Cell, load
+     - Slow
+     - Fast
+   * - byte register copy, 16 comparators and 150 um
+     - ``dfrbp_2``, 110 fF
+     - 0.64
+     - 0.30
+   * - bit compare
+     - ``xnor2_1``
+     - 0.26
+     - 0.10
+   * - 8-bit equal
+     - ``nand4_1``, ``nor2_1``
+     - 0.37
+     - 0.15
+   * - alive
+     - ``nand2_1``
+     - 0.12
+     - 0.05
+   * - 128-wide OR, six levels
+     - ``nand4_1``, ``nor2_2``, ``nand2_2``
+     - 0.99
+     - 0.40
+   * - ``extend`` to 128 selects
+     - ``buf_8``, ``buf_4``
+     - 0.48
+     - 0.20
+   * - next match
+     - ``mux2_1``
+     - 0.29
+     - 0.12
+   * - total with derating, setup and uncertainty
+     -
+     - 3.8 ns
+     - 1.8 ns
+
+At W = 192 the estimate grows to 4.1 ns and at W = 64 it is 3.5 ns, so the loop keeps about 6 ns of slack at any
+accepted depth. The risk in the window is the routing of the byte fan-out, not its delay.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The 3.5 ns limit from the clock pin to every flop and SRAM clock pin comes from the framer's shared clock and its 12 ns
+and 2 ns windows. We split it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Part
+     - Budget
+     - Basis
+   * - pad
+     - 0.3 ns
+     - ``sg13g2_IOPadIn`` rising output 0.13 to 0.16 ns at slow (24 to 48 fF, up to 1 ns input edge)
+   * - trunk
+     - 1.2 ns
+     - pad to core centre about 1.0 mm (0.48 ns), the test clock multiplexer (0.29 ns) and root drivers
+   * - branch and gate
+     - 1.0 ns
+     - core centre to the farthest SRAM clock pin about 1.4 mm (0.68 ns) and ``sg13g2_slgcp_1`` (0.24 ns)
+   * - leaf
+     - 0.5 ns
+     - last buffer and local wire
+   * - reserve
+     - 0.5 ns
+     - derating (0.15 ns) and balancing
+
+The farthest flops are the memory pad flops at the north corners, about 1.9 mm from the centre. They use the branch
+and leaf budgets together (1.5 ns) for 0.95 ns of wire and the gate. The ``mem_fb_clk`` tree runs only along the
+``mem_dq`` pads. With its pad in the middle of them it reaches every capture flop within about 0.7 mm, and we keep it
+under 1.2 ns from the pin (section Read capture). In shift mode the scan clock must also meet 3.5 ns at the first flop
+of every chain, because the scan inputs share the ``fin_data`` pins and their delay cells.
+
+External memory outputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The address, controls and write data must meet 3.5 ns of setup and 1.0 ns of hold at the SRAM against ``mem_clk``. With
+the board traces matched, we check them at the chip's pins. Data are launched on the rising edge of ``core_clk`` at the
+pin. ``mem_clk`` rises from the falling edge of ``core_clk``, 5 ns later, so its path contains the input pad's falling
+delay, which is longer than the rising delay. This duty-cycle distortion moves the ``mem_clk`` edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``sg13g2_IOPadIn`` rising, falling (0.12 ns edge, 30 fF)
+     - 0.14, 0.69 ns
+     - 0.06, 0.30 ns
+   * - distortion of the inverted edge
+     - 0.55 ns
+     - 0.25 ns
+   * - ``clock_inv`` and two ``delay_cell`` (the second drives the pad)
+     - 0.05 + 0.56 + 0.79 = 1.40 ns
+     - 0.61 ns
+   * - pad flop clock to output, into the pad
+     - 0.49 to 0.53 ns
+     - 0.22 to 0.24 ns
+   * - 16 mA output pad at 10 pF (``IOPadOut16mA``, ``IOPadInOut16mA``)
+     - 4.06 to 4.38 ns
+     - 1.50 to 1.87 ns
+   * - tree from the pad to the pad flops and the inverter (estimate)
+     - 3.0 ns
+     - 1.5 ns
+   * - ``mem_clk`` edge at the pin, after the launch edge
+     - 14.45 ns
+     - 9.29 ns
+   * - data at the pins, after the launch edge
+     - 7.68 to 8.05 ns
+     - 3.30 to 3.69 ns
+   * - setup margin without derating, with derating
+     - 2.60, 1.73 ns
+     - 1.80, 1.41 ns
+   * - hold margin without derating, with derating
+     - 2.18, 1.32 ns
+     - 2.96, 2.58 ns
+
+The derated figures give no credit for the tree that the pad flops and the inverter share, since one path uses its
+rising edge and the other its falling edge. With that credit each derated figure gains about 0.3 ns. The tightest
+margins are hold at the slow corner (1.3 ns) and setup at the fast corner (1.4 ns). Setup is smallest at fast because
+the delay cells shrink to 0.6 ns there. Skew between the inverter and a pad flop, duty-cycle error of the board clock
+and trace mismatch on the board each move the margin from one side to the other, 0.1 ns for 0.1 ns. A ``core_clk`` edge
+of 1 ns at the pin raises the distortion to 0.94 ns at slow and takes 0.39 ns from hold.
+
+Read capture
+~~~~~~~~~~~~
+
+Read data are valid from 1.5 to 5.5 ns after the ``mem_fb_clk`` edge at the pins and are captured by the next edge.
+The data pad (``IOPadInOut16mA``) gives 0.13 ns rising and up to 1.12 ns falling at slow for an edge of 1 ns. Setup
+needs 5.5 + 1.05 x (1.12 + 0.1) + 0.21 + 0.30 = 7.3 ns against a 10 ns period, which leaves about 2.8 ns even with no
+tree at all. Hold compares the earliest data, 1.5 + 0.95 x (0.13 + 0.05) = 1.67 ns, with the latest capture clock,
+1.05 x L. With L = 1.2 ns the hold margin is 0.42 ns at slow and about 0.9 ns at fast, and the limit without delay
+cells is L = 1.6 ns. This is the reason for the 1.2 ns cap on the ``mem_fb_clk`` tree.
+
+Frame bus
+~~~~~~~~~
+
+Outputs must be valid at most 12 ns after the ``frame_clk`` edge at the pin, into 10 pF. The path is the tree (3.5 ns
+at most), the flop (0.36 ns), the scan output multiplexer (0.28 ns), about 0.3 ns of route and the pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Output pad
+     - Pad at 10 pF
+     - Clock to output
+     - Against 12 ns
+   * - ``IOPadOut16mA``
+     - 4.36 ns
+     - 9.2 ns
+     - 2.8 ns to spare
+   * - ``IOPadOut4mA``
+     - 8.63 ns
+     - 13.7 ns
+     - misses by 1.7 ns
+
+The 16 mA pad keeps 2.2 ns even after the 0.6 ns setup uncertainty, which is why every output uses 16 mA pads. The
+earliest output, at fast with no tree at all, changes about 1.8 ns after the edge, which keeps the 0 ns minimum.
+
+Inputs are valid from 2.0 to 11.0 ns after the edge. For hold, the data must still be stable when the capture flop's
+clock arrives, up to 3.5 ns after the pin edge. With D the delay added in the input path,
+2.0 + 0.95 x (0.13 + 0.05 + D) must reach 1.05 x 3.5 + 0.05 - 0.06, so D must be at least 1.57 ns. Three
+``delay_cell`` instances (``sg13g2_dlygate4sd3_1``) give 1.78 ns at slow, leaving 0.20 ns, and 0.79 ns at fast, where
+the tree is about 1.8 ns and the margin is about 0.9 ns. Unusually, the slow corner binds here, because the board's
+2 ns hold is fixed while our insertion grows. Setup is not at risk, since
+11.0 + 1.05 x (0.69 + 1.85 + 0.1) is 13.8 ns against a 20 ns period. The delay cells sit right after the pads so that
+the scan inputs on ``fin_data`` get them too.
+
+Ring
+~~~~
+
+The ring's 40 ns input and output delays leave more than 50 ns of setup slack at 10 MHz. The board gives no hold time
+on ``ring_in`` and ``ring_load`` (0 ns), against a ``ring_clk`` tree of about 0.7 ns (pad, test multiplexer and one
+buffer). These inputs need about 0.6 ns of delay, which is two ``delay_cell`` instances or the flow's hold repair.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR drop must stay within 3% per rail, which is 36 mV on the 1.2 V core supply. The engine's drop adds to the
+top's drop at the engine's supply pins, so we share the budget as 2% (24 mV) for the top and 1% (12 mV) for the engine.
+The engine is compact and fed through TopMetal1 straps over its whole area, while the top carries current from the pads
+across about 1 mm to the centre. The sign-off IR analysis uses the activity of the throughput run.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part (W = 128, estimate from the DEMMIN-LZS architecture, section Size)
+     - Logic cells
+   * - window and comparators
+     - 3,600
+   * - hash search, selection, encoder, packer, control
+     - 3,900
+   * - ``lzs_engine``
+     - 7,500
+   * - frame input, parser, output, ring
+     - 2,500
+   * - context manager and directory pipeline
+     - 1,800
+   * - memory controller, loader, drainer
+     - 2,700
+   * - crossbar and slot banks
+     - 2,400
+   * - clocks, resets, scan, pads
+     - 1,100
+   * - ``demmin_chip`` own
+     - 10,500
+
+The count is the logic cells of the synthesized netlists, buffers and ties aside, summed over both levels. The
+specification's figure is about 30,000 cells, which we split like our estimate into ceilings of 12,000 for the engine
+and 18,000 for the top. Our estimate of 18,000 falls short, and each window byte costs about 28 cells, so the first
+synthesis sets ``WINDOW_BYTES`` within 64 to 192 to come nearest to 30,000. At W = 192 the estimate is about 19,800
+cells. If the count is still short at 192, the planned size is corrected at RTL freeze and no logic is added to reach
+it.
+
+The SRAMs take 1.28 mm2: five 512x32 macros of 685.49 x 219.77 um, three 512x16 of 402.61 x 219.77 um and one 1024x32
+of 685.49 x 385.37 um. With about 0.55 mm2 of cells (estimate) at the starting utilization of 52%, the core needs
+3.52 mm2, a square of about 1,880 um.
+
+Die size
+~~~~~~~~
+
+Each side's pad row starts 140 um in from the die edge (70 um of bond pad and a 70 um seal ring offset) and is closed by
+180 um corner cells. Twenty-five pads of 80 um therefore need a side of 2 x 140 + 2 x 180 + 25 x 80 = 2,640 um, so the
+die is pad-limited. The first floorplan uses a 2,660 um die. Inside the pad rows there are 2,020 um, which holds a core
+of 1,940 um with 40 um on each side for the core ring, at a utilization of about 49%. The north strip (two 512x32
+macros, one 512x16 and two 60 um channels) is 1,894 um long and fits the 1,940 um edge. The outline is fixed at RTL
+freeze.
