@@ -1,0 +1,1 @@
+"""DEMMIN-LZS reference model."""
