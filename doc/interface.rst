@@ -489,8 +489,7 @@ written in the same cycle is never used.
    * - Requests
      - Outcome
    * - A ring command and a frame on the same DLCI
-     - The command takes effect at the frame's activation if it finished before it. A command that finished before the
-       frame's first byte entered ``fin`` always applies to that frame; one loaded after the frame's first output byte
+     - A command that finished before the frame's first byte entered ``fin`` always applies to that frame; one loaded after the frame's first output byte
        left ``fout`` applies to a later frame; in between the order is free, and the frame shows which applied
        (copied or compressed, R flag, sequence number).
    * - A reset request and a context that is already loading
