@@ -1,0 +1,54 @@
+# DEMMIN-LZS chip: implementation settings
+include = "signoff/demmin_chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/1_synth.v"
+odb = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/6_final.odb"
+gds = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/6_final.gds"
+
+# kit corners, with the I/O cells' Liberty for the pad ring
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demmin_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demmin_chip.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "lzs_engine"
+lef = "build/lzs_engine/views/lzs_engine.lef"
+gds = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/6_final.gds"
+lib = { slow = "build/lzs_engine/views/lzs_engine_slow.lib", typical = "build/lzs_engine/views/lzs_engine_typ.lib", fast = "build/lzs_engine/views/lzs_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains 4 to 7 are stitched by the flow after global placement"
