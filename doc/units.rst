@@ -201,6 +201,10 @@ n + 3.
      - packed output words, byte 0 first in bits 7 to 0; ``out_bytes`` (1 to 4) is the count in the last word. The
        output buffer always takes a word, because the frame was only started with room for its largest output.
 
+The ``ctl_`` inputs are sampled only with ``ctl_start``. ``ctl_busy`` rises two cycles after ``ctl_start``, so the
+context manager keeps its own record of a running frame from activation to ``ctl_done``. ``in_ready`` stays high for
+one cycle after the ``in_last`` byte, so the stream reader offers no byte past the frame's end.
+
 A new byte enters the history only at the engine's decision stage, after every candidate and continuation read that
 needs the old byte at that position. The engine never reads an address of its active slot in the same cycle as it
 writes it, and it leaves two cycles between the last history write of one frame and the preload read of the next.

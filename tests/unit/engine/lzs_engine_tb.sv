@@ -1,0 +1,805 @@
+// Unit testbench of lzs_engine: every output frame is decompressed and compared
+module lzs_engine_tb;
+
+  parameter int WINDOW_BYTES = 128;
+
+  localparam int CONTEXTS = 4;
+  localparam int TIMEOUT = 20000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // engine ports
+  logic        in_valid = 1'b0;
+  logic        in_last = 1'b0;
+  logic [7:0]  in_data = 8'd0;
+  logic        in_ready;
+  logic        ctl_start = 1'b0;
+  logic        ctl_passthrough = 1'b0;
+  logic        ctl_reset = 1'b0;
+  logic [11:0] ctl_fill = 12'd0;
+  logic [10:0] ctl_wpos = 11'd0;
+  logic [47:0] ctl_header = 48'd0;
+  logic [2:0]  ctl_header_bytes = 3'd0;
+  logic        ctl_busy;
+  logic        ctl_done;
+  logic [11:0] ctl_fill_out;
+  logic [10:0] ctl_wpos_out;
+  logic [10:0] ctl_out_bytes;
+  logic        hist_rd_en;
+  logic [8:0]  hist_rd_addr;
+  logic [31:0] hist_rd_data;
+  logic        hist_wr_en;
+  logic [8:0]  hist_wr_addr;
+  logic [31:0] hist_wr_data;
+  logic [3:0]  hist_wr_mask;
+  logic        head_rd_en;
+  logic [8:0]  head_rd_addr;
+  logic [15:0] head_rd_data;
+  logic        head_wr_en;
+  logic [8:0]  head_wr_addr;
+  logic [15:0] head_wr_data;
+  logic [31:0] out_data;
+  logic        out_valid;
+  logic        out_last;
+  logic [2:0]  out_bytes;
+  logic [3:0]  scan_out;
+  int          context_index = 0;
+  int          collisions;
+
+  lzs_engine #(
+    .WINDOW_BYTES(WINDOW_BYTES)
+  ) dut (
+    .core_clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out(scan_out),
+    .in_data(in_data),
+    .in_valid(in_valid),
+    .in_last(in_last),
+    .in_ready(in_ready),
+    .ctl_start(ctl_start),
+    .ctl_passthrough(ctl_passthrough),
+    .ctl_reset(ctl_reset),
+    .ctl_fill(ctl_fill),
+    .ctl_wpos(ctl_wpos),
+    .ctl_header(ctl_header),
+    .ctl_header_bytes(ctl_header_bytes),
+    .ctl_busy(ctl_busy),
+    .ctl_done(ctl_done),
+    .ctl_fill_out(ctl_fill_out),
+    .ctl_wpos_out(ctl_wpos_out),
+    .ctl_out_bytes(ctl_out_bytes),
+    .hist_rd_en(hist_rd_en),
+    .hist_rd_addr(hist_rd_addr),
+    .hist_rd_data(hist_rd_data),
+    .hist_wr_en(hist_wr_en),
+    .hist_wr_addr(hist_wr_addr),
+    .hist_wr_data(hist_wr_data),
+    .hist_wr_mask(hist_wr_mask),
+    .head_rd_en(head_rd_en),
+    .head_rd_addr(head_rd_addr),
+    .head_rd_data(head_rd_data),
+    .head_wr_en(head_wr_en),
+    .head_wr_addr(head_wr_addr),
+    .head_wr_data(head_wr_data),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .out_last(out_last),
+    .out_bytes(out_bytes)
+  );
+
+  slot_model #(
+    .CONTEXTS(CONTEXTS)
+  ) slots (
+    .clk(clk),
+    .context_index(context_index),
+    .hist_rd_en(hist_rd_en),
+    .hist_rd_addr(hist_rd_addr),
+    .hist_rd_data(hist_rd_data),
+    .hist_wr_en(hist_wr_en),
+    .hist_wr_addr(hist_wr_addr),
+    .hist_wr_data(hist_wr_data),
+    .hist_wr_mask(hist_wr_mask),
+    .head_rd_en(head_rd_en),
+    .head_rd_addr(head_rd_addr),
+    .head_rd_data(head_rd_data),
+    .head_wr_en(head_wr_en),
+    .head_wr_addr(head_wr_addr),
+    .head_wr_data(head_wr_data),
+    .collisions(collisions)
+  );
+
+  // history each context's decompressor holds
+  byte unsigned ring [CONTEXTS][2048];
+  int           fill_of [CONTEXTS];
+  int           wpos_of [CONTEXTS];
+
+  int errors = 0;
+  int cycle = 0;
+  int frames = 0;
+  int literals = 0;
+  int near_matches = 0;
+  int window_far_matches = 0;
+  int hash_matches = 0;
+  int longest_match = 0;
+  int farthest_match = 0;
+  int payload_total = 0;
+  int stream_total = 0;
+  int fifo_peak = 0;
+  bit offset_seen [2048];
+
+  task automatic fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors > 20) begin
+      $fatal(1, "too many errors");
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // output words
+  byte unsigned received [$];
+  bit           got_last;
+
+  always @(posedge clk) begin
+    if (rst_n && out_valid) begin
+      if (got_last) begin
+        fail("output word after out_last");
+      end
+      if (!ctl_busy) begin
+        fail("output word outside a frame");
+      end
+      if (out_last && (out_bytes < 1 || out_bytes > 4)) begin
+        fail($sformatf("out_bytes %0d", out_bytes));
+      end
+      for (int i = 0; i < (out_last ? int'(out_bytes) : 4); i++) begin
+        received.push_back(out_data[i*8 +: 8]);
+      end
+      if (out_last) begin
+        got_last = 1'b1;
+      end
+    end
+  end
+
+  // port rules
+  int  last_write_cycle = -100;
+  bit  first_read_pending = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (hist_wr_en) begin
+        last_write_cycle <= cycle;
+        if (!ctl_busy) begin
+          fail("history write outside a frame");
+        end
+        if (hist_wr_data != {4{hist_wr_data[7:0]}} || $countones(hist_wr_mask) != 1) begin
+          fail("history write is not one byte lane");
+        end
+      end
+      if (hist_rd_en && first_read_pending) begin
+        first_read_pending <= 1'b0;
+        if (cycle - last_write_cycle < 3) begin
+          fail($sformatf("preload read %0d cycles after the last history write", cycle - last_write_cycle));
+        end
+      end
+      if (head_wr_en && head_wr_data[15:11] != 5'b10000) begin
+        fail($sformatf("head entry %h", head_wr_data));
+      end
+      if (dut.u_fifo.push && !dut.u_fifo.pop && dut.u_fifo.level == 5'd16) begin
+        fail("token FIFO overflow");
+      end
+      if (dut.u_fifo.level > fifo_peak) begin
+        fifo_peak <= dut.u_fifo.level;
+      end
+      if (ctl_done && ctl_busy) begin
+        fail("ctl_done while ctl_busy");
+      end
+    end
+  end
+
+  // LZS decompressor
+  byte unsigned stream [$];
+  int           bit_position;
+
+  function automatic int get_bits(int count);
+    int value;
+    value = 0;
+    for (int i = 0; i < count; i++) begin
+      if (bit_position >= stream.size() * 8) begin
+        return -1;
+      end
+      value = (value << 1) | ((stream[bit_position / 8] >> (7 - bit_position % 8)) & 1);
+      bit_position++;
+    end
+    return value;
+  endfunction
+
+  function automatic string decompress(int ctx, int first, ref byte unsigned result[$]);
+    byte unsigned history [2048];
+    int           fill;
+    int           wpos;
+    int           flag;
+    int           offset;
+    int           length;
+    int           code;
+    int           literal;
+    history = ring[ctx];
+    fill = fill_of[ctx];
+    wpos = wpos_of[ctx];
+    bit_position = first * 8;
+    forever begin
+      flag = get_bits(1);
+      if (flag < 0) begin
+        return "stream ends without the end marker";
+      end
+      if (flag == 0) begin
+        literal = get_bits(8);
+        if (literal < 0) begin
+          return "stream ends inside a literal";
+        end
+        history[wpos] = byte'(literal);
+        wpos = (wpos + 1) % 2048;
+        fill = (fill < 2048) ? fill + 1 : fill;
+        result.push_back(byte'(literal));
+        literals++;
+        continue;
+      end
+      flag = get_bits(1);
+      if (flag == 1) begin
+        offset = get_bits(7);
+        if (offset == 0) begin
+          break;
+        end
+      end else begin
+        offset = get_bits(11);
+        if (offset == 0) begin
+          return "11-bit offset of zero";
+        end
+      end
+      if (offset < 0) begin
+        return "stream ends inside an offset";
+      end
+      code = get_bits(2);
+      if (code < 3) begin
+        length = code + 2;
+      end else begin
+        code = get_bits(2);
+        if (code < 3) begin
+          length = code + 5;
+        end else begin
+          length = 8;
+          do begin
+            code = get_bits(4);
+            if (code < 0) begin
+              return "stream ends inside a length";
+            end
+            length += code;
+          end while (code == 15);
+        end
+      end
+      if (code < 0) begin
+        return "stream ends inside a length";
+      end
+      if (offset > fill) begin
+        return $sformatf("offset %0d beyond the %0d bytes held", offset, fill);
+      end
+      if (offset < 128) begin
+        near_matches++;
+      end
+      if (offset > WINDOW_BYTES) begin
+        hash_matches++;
+      end else if (offset >= 128) begin
+        window_far_matches++;
+      end
+      offset_seen[offset] = 1'b1;
+      if (length > longest_match) begin
+        longest_match = length;
+      end
+      if (offset > farthest_match) begin
+        farthest_match = offset;
+      end
+      for (int i = 0; i < length; i++) begin
+        history[wpos] = history[(wpos + 2048 - offset) % 2048];
+        result.push_back(history[wpos]);
+        wpos = (wpos + 1) % 2048;
+        fill = (fill < 2048) ? fill + 1 : fill;
+      end
+    end
+    while (bit_position % 8 != 0) begin
+      if (get_bits(1) != 0) begin
+        return "padding is not zero";
+      end
+    end
+    if (bit_position != stream.size() * 8) begin
+      return $sformatf("%0d bytes after the end marker", stream.size() - bit_position / 8);
+    end
+    return "";
+  endfunction
+
+  // one frame through the engine, or cut short by a reset abort_cycle cycles after its start
+  int last_frame_cycles;
+  int abort_cycle = -1;
+  int aborts = 0;
+  bit start_now = 1'b0;
+
+  task automatic run_frame(int ctx, bit passthrough, bit reset, byte unsigned payload[$], int gap_percent);
+    logic [47:0]  header;
+    int           header_bytes;
+    int           index;
+    int           start_cycle;
+    int           waited;
+    bit           transfer;
+    bit           aborted;
+    byte unsigned result [$];
+    string        problem;
+    int           fill0;
+    int           wpos0;
+    int           held;
+    int           position;
+
+    header = {$urandom, $urandom};
+    header_bytes = passthrough ? 2 : 6;
+    if (reset) begin
+      fill_of[ctx] = 0;
+      wpos_of[ctx] = 0;
+    end
+    fill0 = fill_of[ctx];
+    wpos0 = wpos_of[ctx];
+
+    if (!start_now) begin
+      @(negedge clk);
+    end
+    start_now = 1'b0;
+    while (ctl_busy) begin
+      @(negedge clk);
+    end
+    context_index = ctx;
+    received.delete();
+    got_last = 1'b0;
+    ctl_start = 1'b1;
+    ctl_passthrough = passthrough;
+    ctl_reset = reset;
+    ctl_fill = reset ? 12'($urandom) : 12'(fill0);
+    ctl_wpos = reset ? 11'($urandom) : 11'(wpos0);
+    ctl_header = header;
+    ctl_header_bytes = 3'(header_bytes);
+    first_read_pending = !passthrough && fill0 != 0;
+    start_cycle = cycle;
+    @(negedge clk);
+    ctl_start = 1'b0;
+    ctl_header = {$urandom, $urandom};
+    ctl_fill = 12'($urandom);
+    ctl_wpos = 11'($urandom);
+
+    // payload, with random gaps
+    index = 0;
+    waited = 0;
+    aborted = 1'b0;
+    while (index < payload.size()) begin
+      if (abort_cycle >= 0 && cycle - start_cycle >= abort_cycle) begin
+        aborted = 1'b1;
+        break;
+      end
+      if ($urandom_range(99) < gap_percent) begin
+        in_valid = 1'b0;
+      end else begin
+        in_valid = 1'b1;
+        in_data = payload[index];
+        in_last = (index == payload.size() - 1);
+      end
+      transfer = in_valid && in_ready;
+      @(negedge clk);
+      if (transfer) begin
+        index++;
+      end
+      waited++;
+      if (waited > TIMEOUT) begin
+        fail("payload not taken");
+        break;
+      end
+    end
+    in_valid = 1'b0;
+    in_last = 1'b0;
+    in_data = 8'($urandom);
+
+    waited = 0;
+    while (!aborted && !ctl_done && waited < TIMEOUT) begin
+      if (abort_cycle >= 0 && cycle - start_cycle >= abort_cycle) begin
+        aborted = 1'b1;
+        break;
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (aborted) begin
+      rst_n = 1'b0;
+      in_valid = 1'b0;
+      in_last = 1'b0;
+      #1;
+      if (out_valid || hist_wr_en || hist_rd_en || head_wr_en || head_rd_en || in_ready || ctl_busy || ctl_done) begin
+        fail("engine not quiet in reset");
+      end
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      start_now = 1'b1;
+      aborts++;
+      return;
+    end
+    if (!ctl_done) begin
+      fail("no ctl_done");
+      return;
+    end
+    last_frame_cycles = cycle - start_cycle;
+    frames++;
+    payload_total += payload.size();
+
+    // frame checks
+    if (!got_last) begin
+      fail("no out_last");
+    end
+    if (received.size() != ctl_out_bytes) begin
+      fail($sformatf("ctl_out_bytes %0d, %0d bytes received", ctl_out_bytes, received.size()));
+    end
+    for (int i = 0; i < header_bytes; i++) begin
+      if (i >= received.size() || received[i] != header[i*8 +: 8]) begin
+        fail($sformatf("header byte %0d", i));
+      end
+    end
+    if (passthrough) begin
+      if (received.size() != header_bytes + payload.size()) begin
+        fail($sformatf("passthrough frame of %0d bytes for %0d", received.size(), header_bytes + payload.size()));
+      end else begin
+        for (int i = 0; i < payload.size(); i++) begin
+          if (received[header_bytes + i] != payload[i]) begin
+            fail($sformatf("passthrough byte %0d", i));
+            break;
+          end
+        end
+      end
+      if (ctl_fill_out != 12'(fill0) || ctl_wpos_out != 11'(wpos0)) begin
+        fail("passthrough changed fill or position");
+      end
+      return;
+    end
+
+    stream = received;
+    stream_total += received.size() - header_bytes;
+    problem = decompress(ctx, header_bytes, result);
+    if (problem != "") begin
+      fail($sformatf("frame %0d (context %0d, %0d bytes, fill %0d, position %0d): %s", frames, ctx, payload.size(), fill0, wpos0, problem));
+    end else if (result.size() != payload.size()) begin
+      fail($sformatf("frame %0d decodes to %0d bytes for %0d", frames, result.size(), payload.size()));
+    end else begin
+      for (int i = 0; i < payload.size(); i++) begin
+        if (result[i] != payload[i]) begin
+          fail($sformatf("frame %0d byte %0d decodes to %h for %h", frames, i, result[i], payload[i]));
+          break;
+        end
+      end
+    end
+
+    // new history, and the slot's copy of it
+    foreach (payload[i]) begin
+      ring[ctx][wpos_of[ctx]] = payload[i];
+      wpos_of[ctx] = (wpos_of[ctx] + 1) % 2048;
+      if (fill_of[ctx] < 2048) begin
+        fill_of[ctx]++;
+      end
+    end
+    if (ctl_fill_out != 12'(fill_of[ctx]) || ctl_wpos_out != 11'(wpos_of[ctx])) begin
+      fail($sformatf("fill %0d position %0d, expected %0d %0d", ctl_fill_out, ctl_wpos_out, fill_of[ctx], wpos_of[ctx]));
+    end
+    held = fill_of[ctx];
+    for (int i = 1; i <= held; i++) begin
+      position = (wpos_of[ctx] + 2048 - i) % 2048;
+      if (slots.history_byte(ctx, position) != ring[ctx][position]) begin
+        fail($sformatf("slot history byte %0d", position));
+        break;
+      end
+    end
+  endtask
+
+  // payloads
+  function automatic void add_random(ref byte unsigned payload[$], input int count);
+    for (int i = 0; i < count; i++) begin
+      payload.push_back(8'($urandom));
+    end
+  endfunction
+
+  function automatic void add_run(ref byte unsigned payload[$], input int count);
+    byte unsigned value;
+    value = 8'($urandom);
+    for (int i = 0; i < count; i++) begin
+      payload.push_back(value);
+    end
+  endfunction
+
+  // a block repeated at a distance, so that it matches at exactly that offset
+  function automatic void add_repeat(ref byte unsigned payload[$], input int length, int distance);
+    int first;
+    first = payload.size();
+    for (int i = 0; i < length; i++) begin
+      payload.push_back(8'($urandom));
+    end
+    for (int i = length; i < distance; i++) begin
+      payload.push_back(8'($urandom));
+    end
+    for (int i = 0; i < length; i++) begin
+      payload.push_back(payload[first + i]);
+    end
+  endfunction
+
+  function automatic void add_text(ref byte unsigned payload[$], input int count);
+    string words [8];
+    string word;
+    words = '{"frame ", "relay ", "circuit ", "DLCI ", "compress ", "history ", "window ", "the "};
+    while (payload.size() < count) begin
+      word = words[$urandom_range(7)];
+      for (int i = 0; i < word.len() && payload.size() < count; i++) begin
+        payload.push_back(word[i]);
+      end
+    end
+  endfunction
+
+  // bytes from exactly a given distance back in the context's history
+  function automatic void add_history_copy(ref byte unsigned payload[$], input int ctx, int distance, int length);
+    int position;
+    for (int i = 0; i < length; i++) begin
+      position = (wpos_of[ctx] + payload.size() + 2048 - distance) % 2048;
+      if (payload.size() >= distance) begin
+        payload.push_back(payload[payload.size() - distance]);
+      end else begin
+        payload.push_back(ring[ctx][position]);
+      end
+    end
+  endfunction
+
+  byte unsigned payload [$];
+  int           runs [7] = '{8, 22, 23, 67, 68, 83, 1597};
+  int           lengths [6] = '{8, 22, 23, 67, 68, 83};
+  int           distances [10] = '{5, 64, 100, 127, 128, 129, 200, 500, 1000, 1500};
+  int           stale_fills [6] = '{1, 7, WINDOW_BYTES - 1, WINDOW_BYTES, WINDOW_BYTES + 5, 2 * WINDOW_BYTES};
+  int           sum_cycles;
+  int           seed_value;
+
+  initial begin
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    void'($urandom(seed_value));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      fill_of[c] = 0;
+      wpos_of[c] = 0;
+    end
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+
+    // short frames from an empty history, every length mod 4
+    for (int n = 1; n <= 16; n++) begin
+      payload.delete();
+      add_random(payload, n);
+      run_frame(0, 1'b0, n == 1, payload, 0);
+    end
+    for (int n = 1; n <= 8; n++) begin
+      payload.delete();
+      add_run(payload, n);
+      run_frame(0, 1'b0, 1'b0, payload, 20);
+    end
+
+    // runs of equal bytes, offset 1
+    foreach (runs[r]) begin
+      payload.delete();
+      add_random(payload, (runs[r] > 1500) ? 1 : 5);
+      add_run(payload, runs[r]);
+      add_random(payload, (runs[r] > 1500) ? 0 : 7);
+      run_frame(1, 1'b0, r == 0, payload, 0);
+    end
+
+    // repeated blocks at 7-bit and 11-bit offsets inside one frame
+    foreach (distances[d]) begin
+      foreach (lengths[l]) begin
+        if (distances[d] + lengths[l] <= 1598) begin
+          payload.delete();
+          add_random(payload, 3);
+          add_repeat(payload, lengths[l], distances[d]);
+          add_random(payload, l);
+          run_frame(2, 1'b0, 1'b1, payload, 0);
+        end
+      end
+    end
+
+    // a long match followed by literals fills the token FIFO
+    payload.delete();
+    add_random(payload, 1);
+    add_run(payload, 1400);
+    add_random(payload, 190);
+    run_frame(1, 1'b0, 1'b0, payload, 0);
+
+    // a block exactly 2,030 to 2,047 bytes back, with zeros between so that its head
+    // entries survive
+    for (int distance = 2030; distance <= 2047; distance++) begin
+      payload.delete();
+      add_random(payload, 24);
+      for (int i = 0; i < 1000; i++) begin
+        payload.push_back(8'd0);
+      end
+      run_frame(2, 1'b0, 1'b1, payload, 0);
+      payload.delete();
+      for (int i = 0; i < distance - 1024; i++) begin
+        payload.push_back(8'd0);
+      end
+      add_history_copy(payload, 2, distance, 24);
+      run_frame(2, 1'b0, 1'b0, payload, (distance % 2) * 60);
+    end
+    for (int distance = 2030; distance <= 2047; distance++) begin
+      if (!offset_seen[distance]) begin
+        fail($sformatf("no match at offset %0d", distance));
+      end
+    end
+
+    // bytes one past the fill must never match: a history of zeros with three random
+    // bytes ending at position 2,049, then after a reset the same bytes are written
+    // again up to a fill f, and the next frame starts with the byte f + 1 back
+    foreach (stale_fills[n]) begin
+      int fill_target;
+      fill_target = stale_fills[n];
+      payload.delete();
+      for (int i = 0; i < 1598; i++) begin
+        payload.push_back(8'd0);
+      end
+      run_frame(1, 1'b0, 1'b1, payload, 0);
+      payload.delete();
+      for (int i = 0; i < 449; i++) begin
+        payload.push_back(8'd0);
+      end
+      add_random(payload, 3);
+      run_frame(1, 1'b0, 1'b0, payload, 0);
+      payload.delete();
+      for (int i = 0; i < fill_target; i++) begin
+        payload.push_back(slots.history_byte(1, i));
+      end
+      run_frame(1, 1'b0, 1'b1, payload, 0);
+      payload.delete();
+      payload.push_back(slots.history_byte(1, 2047));
+      for (int i = 1; i < 30; i++) begin
+        if (i - 1 < fill_target) begin
+          payload.push_back(slots.history_byte(1, i - 1));
+        end else begin
+          payload.push_back(payload[i - 1 - fill_target]);
+        end
+      end
+      run_frame(1, 1'b0, 1'b0, payload, 0);
+    end
+
+    // an empty history must not match the window's bytes of another context
+    payload.delete();
+    add_random(payload, 10);
+    run_frame(0, 1'b0, 1'b0, payload, 0);
+    payload.delete();
+    for (int i = 0; i < 6; i++) begin
+      payload.push_back(ring[0][(wpos_of[0] + 2047) % 2048]);
+    end
+    run_frame(2, 1'b0, 1'b1, payload, 0);
+
+    // core reset in the middle of a frame, during the preload, the payload and the
+    // drain, each followed by a frame that starts in the first cycle after the reset and
+    // by a frame on the same, now reset, context
+    for (int f = 0; f < 24; f++) begin
+      payload.delete();
+      add_text(payload, 150);
+      abort_cycle = 2 + f * 9;
+      run_frame(0, 1'b0, 1'b0, payload, (f % 2) * 30);
+      abort_cycle = -1;
+      payload.delete();
+      add_random(payload, 1 + f);
+      run_frame(1, f % 5 == 0, 1'b1, payload, 0);
+      payload.delete();
+      add_text(payload, 60);
+      run_frame(0, 1'b0, 1'b1, payload, 0);
+    end
+
+    // consecutive frames of one context, the history filling past the window and wrapping
+    for (int f = 0; f < 40; f++) begin
+      payload.delete();
+      add_text(payload, $urandom_range(1, 300));
+      run_frame(3, 1'b0, f == 0, payload, (f % 3 == 0) ? 30 : 0);
+    end
+
+    // far candidates, 2,030 to 2,047 bytes back in a wrapped history
+    for (int distance = 2030; distance <= 2047; distance++) begin
+      payload.delete();
+      add_random(payload, $urandom_range(0, 3));
+      add_history_copy(payload, 3, distance, 24);
+      add_random(payload, $urandom_range(0, 5));
+      run_frame(3, 1'b0, 1'b0, payload, 50);
+    end
+
+    // blocks of the previous frame, across the frame boundary
+    for (int f = 0; f < 12; f++) begin
+      payload.delete();
+      add_history_copy(payload, 3, 150 + f * 150, 40 + f);
+      add_random(payload, f);
+      run_frame(3, 1'b0, 1'b0, payload, 0);
+    end
+
+    // passthrough frames leave the history alone
+    for (int f = 0; f < 6; f++) begin
+      payload.delete();
+      add_random(payload, $urandom_range(1, 200));
+      run_frame(f % CONTEXTS, 1'b1, 1'b0, payload, 10);
+    end
+
+    // reset of a used context: stale bytes must never match
+    payload.delete();
+    add_history_copy(payload, 3, 100, 100);
+    run_frame(3, 1'b0, 1'b1, payload, 0);
+
+    // random mix
+    for (int f = 0; f < 300; f++) begin
+      int ctx;
+      int kind;
+      int size;
+      ctx = $urandom_range(CONTEXTS - 1);
+      kind = $urandom_range(5);
+      size = ($urandom_range(9) == 0) ? $urandom_range(1, 1598) : $urandom_range(1, 250);
+      payload.delete();
+      case (kind)
+        0: add_random(payload, size);
+        1: add_text(payload, size);
+        2: begin
+          add_text(payload, size / 2);
+          add_run(payload, size - size / 2);
+        end
+        3: add_history_copy(payload, ctx, $urandom_range(1, 2047), size);
+        4: begin
+          while (payload.size() < size) begin
+            add_history_copy(payload, ctx, $urandom_range(1, 2047), $urandom_range(1, 40));
+          end
+        end
+        default: begin
+          add_random(payload, size / 3);
+          add_history_copy(payload, ctx, $urandom_range(1, 2047), size - size / 3);
+        end
+      endcase
+      while (payload.size() > 1598) begin
+        void'(payload.pop_back());
+      end
+      run_frame(ctx, $urandom_range(19) == 0, $urandom_range(24) == 0, payload, ($urandom_range(3) == 0) ? $urandom_range(60) : 0);
+    end
+
+    // 180-byte frames back to back, a new context each time
+    sum_cycles = 0;
+    for (int f = 0; f < 16; f++) begin
+      payload.delete();
+      add_text(payload, 178);
+      run_frame(f % CONTEXTS, 1'b0, 1'b0, payload, 0);
+      sum_cycles += last_frame_cycles;
+    end
+
+    if (collisions != 0) begin
+      fail($sformatf("%0d reads of an address in the cycle it was written", collisions));
+    end
+    if (hash_matches == 0) begin
+      fail("the hash search found no match");
+    end
+    $display("W=%0d frames %0d, payload %0d bytes, LZS %0d bytes", WINDOW_BYTES, frames, payload_total, stream_total);
+    $display("tokens: %0d literals, %0d matches under 128, %0d window matches from 128, %0d hash matches", literals, near_matches, window_far_matches, hash_matches);
+    $display("longest match %0d, farthest offset %0d, token FIFO peak %0d", longest_match, farthest_match, fifo_peak);
+    $display("180-byte frame: %0d cycles from ctl_start to ctl_done; %0d frames cut by a reset", sum_cycles / 16, aborts);
+    if (errors == 0) begin
+      $display("PASS");
+      $finish;
+    end else begin
+      $fatal(1, "FAIL: %0d errors", errors);
+    end
+  end
+
+endmodule
