@@ -81,7 +81,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +board_delay_ns=3.0",
+      "+test=lengths +board_delay_ns=7.2",
+      "+test=runs +board_delay_ns=1.1",
+      "+test=history +board_delay_ns=4.4",
+      "+test=sequences +board_delay_ns=8.6",
+      "+test=reset_requests +board_delay_ns=2.5",
+      "+test=frame_reset +board_delay_ns=5.8",
+      "+test=core_reset +board_delay_ns=9.1",
+      "+test=chip_reset +board_delay_ns=0.8",
+      "+test=board_delay",
+      "+test=random +seed=1 +board_delay_ns=6.7",
+      "+test=random +seed=2 +board_delay_ns=3.3"
     ],
     "instance": "dut.u_core.u_engine"
   },

@@ -1,0 +1,594 @@
+// Runs of the chip testbench, included in demmin_tb
+// A DLCI change with a full context swap costs about 31 us of simulated time, so the runs
+// change DLCI only where the case needs it.
+
+class chip_runs extends bench_helpers;
+
+  // Helpers
+
+  function byte_queue join_bytes(byte_queue first, byte_queue second);
+    byte_queue result = first;
+    foreach (second[i])
+      result.push_back(second[i]);
+    return result;
+  endfunction
+
+  function byte_queue slice_bytes(byte_queue data, int first, int count);
+    byte_queue result;
+    for (int i = first; i < first + count && i < data.size(); i++)
+      result.push_back(data[i]);
+    return result;
+  endfunction
+
+  task set_framer(int gap_percent, int ready_percent);
+    board_framer.gap_percent = gap_percent;
+    board_framer.ready_percent = ready_percent;
+  endtask
+
+  task wait_ns(realtime time_ns);
+    #(time_ns);
+  endtask
+
+  // After a core-side reset that met this DLCI in a slot, its frame being compressed comes
+  // out again with R = 1 unless it had already started on fout. With current_frame clear,
+  // the rule holds for the first frame that enters after the reset.
+  task expect_reset_of_resident(int dlci, bit current_frame);
+    realtime loaded = last_load_time;
+    #(COMMAND_TIME + 500.0);
+    if (current_frame && (board_framer.in_frame || board_framer.last_byte_time > loaded))
+      return;
+    board.models[dlci].reset_due = 1;
+    board.models[dlci].reset_due_after = current_frame ? -1.0 : loaded + COMMAND_TIME;
+  endtask
+
+  // A command that finished while the DLCI's context was still being read must apply to the
+  // frame that load is for.
+  task settle_if_loading(int dlci);
+    realtime loaded = last_load_time;
+    ring_event item;
+    #(COMMAND_TIME + 500.0);
+    if (memory.last_read_of[dlci] > loaded + COMMAND_TIME && board.models[dlci].events.size() != 0) begin
+      item = board.models[dlci].events[board.models[dlci].events.size() - 1];
+      item.done_time = 0;
+      $display("RESET_REQ on DLCI %0d finished during its load", dlci);
+    end
+  endtask
+
+  task wait_reset_seen(int samples);
+    int low = 0;
+    realtime start = $realtime;
+    while (low < samples && $realtime - start < 10000.0) begin
+      #(frame_period);
+      low = board_framer.fin_ready_sampled === 1'b0 ? low + 1 : 0;
+    end
+  endtask
+
+  // Workload: back-to-back 180-byte frames, a new DLCI on every frame
+  // Four DLCIs in turn: the first round starts from empty contexts and loads nothing, and
+  // from frame 4 on every frame swaps a full context each way. The rate is measured over
+  // eight frames from frame 5.
+
+  task test_workload();
+    int dlcis[$] = '{100, 137, 174, 211};
+    int frames = 14;
+    int first = 5;
+    int intervals;
+    real cycles;
+    start_chip(dlcis);
+    for (int i = 0; i < frames; i++)
+      send_frame(dlcis[i % dlcis.size()], text_payload(178));
+    wait_idle();
+    intervals = board.output_starts.size() - 1 - first;
+    if (intervals < 8) begin
+      fail($sformatf("only %0d output frames to measure", board.output_starts.size()));
+      return;
+    end
+    cycles = (board.output_starts[board.output_starts.size() - 1] - board.output_starts[first])
+             / intervals / core_period;
+    $display("FIGURE frame_cycles %0d", int'(cycles + 0.5));
+  endtask
+
+  // A frame waits through rst_n and enters in the first cycle that fin_ready
+  // allows, with its ENABLE loaded during the directory clear. Then a DLCI change on every
+  // frame, lengths of every residue modulo 4 and history fills on both sides of the window
+  // depth, with fin gaps and fout back-pressure.
+
+  task test_lengths();
+    int dlcis[$] = '{5, 512, 1023};
+    int lengths[$];
+    int window;
+    int dlci;
+    byte_queue last_payload [int];
+    byte_queue payload;
+    byte_queue reuse;
+
+    begin_rst_n();
+    send_frame(5, text_payload(40));
+    end_rst_n();
+    ring_command(OP_NOP, 0);
+    ring_command(OP_ENABLE, 5);
+    wait_ready();
+    read_register(REG_WINDOW, window);
+    $display("window depth %0d bytes", window);
+    if (window < 64 || window > 192) begin
+      fail($sformatf("WINDOW %0d is outside 64 to 192", window));
+      window = 128;
+    end
+    enable_all(dlcis[1:$]);
+
+    lengths = '{1, 2, 3, 4, 178, 179, 180, 181};
+    for (int i = -2; i <= 1; i++)
+      lengths.push_back(window + i);
+    lengths.push_back(2 * window - 1);
+
+    set_framer(25, 70);
+    for (int i = 0; i < lengths.size(); i++) begin
+      dlci = dlcis[i % dlcis.size()];
+      payload = text_payload(lengths[i]);
+      // Repeat part of the DLCI's last frame, so that matches reach back across the preload.
+      if (last_payload.exists(dlci) && last_payload[dlci].size() > 24 && lengths[i] > 24) begin
+        reuse = slice_bytes(last_payload[dlci], random_range(0, last_payload[dlci].size() - 20), 16);
+        for (int j = 0; j < reuse.size(); j++)
+          payload[j + 4] = reuse[j];
+      end
+      last_payload[dlci] = payload;
+      send_frame(dlci, payload);
+    end
+    wait_idle();
+    set_framer(0, 100);
+  endtask
+
+  // Runs of equal bytes, repeats at 7-bit and 11-bit offsets, a 1,597-byte run
+  // and a 1,597-byte match at an 11-bit offset, and a maximum incompressible frame
+
+  task test_runs();
+    int sizes[$] = '{8, 22, 23, 67, 68, 83};
+    int enables[$] = '{10, 20};
+    byte_queue payload;
+    byte_queue block;
+
+    start_chip(enables);
+    send_frame(20, join_bytes(random_payload(1), repeat_byte(8'h55, 1597)));
+
+    payload.delete();
+    foreach (sizes[i])
+      payload = join_bytes(payload, join_bytes(random_payload(3),
+                                               repeat_byte(byte'(random_next()), sizes[i] + 1)));
+    send_frame(10, payload);
+
+    payload.delete();
+    foreach (sizes[i]) begin
+      block = random_payload(sizes[i]);
+      payload = join_bytes(payload, join_bytes(block, block));
+    end
+    send_frame(10, payload);
+
+    payload.delete();
+    foreach (sizes[i]) begin
+      block = random_payload(sizes[i]);
+      payload = join_bytes(payload, join_bytes(join_bytes(block, random_payload(130)), block));
+    end
+    send_frame(10, payload);
+
+    block = random_payload(1597);
+    send_frame(10, join_bytes(random_payload(1), block));
+    send_frame(10, join_bytes(random_payload(1), block));
+
+    send_frame(20, random_payload(1598));
+    wait_idle();
+    if (board.longest_output < 1790)
+      fail($sformatf("longest output frame %0d bytes, a random 1,600-byte frame gives over 1,790",
+                     board.longest_output));
+  endtask
+
+  // Sequence numbers, history wrap and far offsets on one DLCI: 257 frames check every sequence number through
+  // the wrap, then four patterns are repeated 2,030, 2,040, 2,047 and 2,048 bytes later,
+  // each followed by a run of one byte. Runs fill the space between, so that few hash heads
+  // are overwritten and the patterns stay findable. The last is just out of reach.
+
+  task test_history();
+    int offsets[4] = '{2030, 2040, 2047, 2048};
+    int enables[$] = '{3};
+    byte_queue patterns[4];
+    byte_queue layout;
+    byte unsigned filler = 8'h7A;
+    int target;
+
+    start_chip(enables);
+    for (int i = 0; i < 257; i++)
+      send_frame(3, text_payload(random_range(3, 6)));
+
+    foreach (patterns[i]) begin
+      patterns[i] = random_payload(20);
+      layout = join_bytes(layout, join_bytes(patterns[i], repeat_byte(filler, 20)));
+    end
+    foreach (patterns[i]) begin
+      target = 40 * i + offsets[i];
+      layout = join_bytes(layout, repeat_byte(filler, target - layout.size()));
+      layout = join_bytes(layout, patterns[i]);
+    end
+    layout = join_bytes(layout, repeat_byte(filler, 30));
+    for (int first = 0; first < layout.size(); first += 800)
+      send_frame(3, slice_bytes(layout, first, 800));
+    wait_idle();
+  endtask
+
+  // Request order and frame kinds: A,B,B / A,C,A / A,B,C,A queued back to back, copied frames of
+  // a disabled DLCI, runt, aborted and oversize frames, bytes outside frames, and DISABLE
+  // and ENABLE while frames of that DLCI are in flight
+
+  task test_sequences();
+    int enables[$] = '{1, 2, 3};
+    int order[$] = '{1, 2, 2, 1, 3, 1, 2, 3, 1, 4, 1};
+
+    start_chip(enables);
+    foreach (order[i])
+      send_frame(order[i], text_payload(random_range(40, 160)));
+    wait_idle();
+
+    send_runt(1);
+    send_runt(2);
+    send_frame(1, text_payload(90));
+    void'(queue_item(join_bytes(frame_address(1), text_payload(30)), KIND_ABORTED));
+    send_frame(1, text_payload(120));
+    void'(queue_item(random_payload(5), KIND_OUTSIDE));
+    void'(queue_item(join_bytes(frame_address(1), random_payload(1648)), KIND_OVERSIZE));
+    send_frame(1, text_payload(1));
+    send_frame(4, random_payload(1));
+    send_frame(4, random_payload(1598));
+    send_frame(1, text_payload(1598));
+    wait_idle();
+
+    set_framer(10, 80);
+    for (int i = 0; i < 6; i++)
+      send_frame(1, text_payload(random_range(100, 300)));
+    wait_ns(random_range(4000, 12000));
+    ring_command(OP_DISABLE, 1);
+    wait_ns(random_range(4000, 12000));
+    ring_command(OP_ENABLE, 1);
+    ring_command(OP_NOP, 0);
+    send_frame(1, text_payload(60));
+    send_frame(1, text_payload(60));
+    wait_idle();
+    set_framer(0, 100);
+  endtask
+
+  // FRF.9 reset requests against each state of a DLCI's context: idle in memory, loading,
+  // active and draining, plus ENABLE of an enabled DLCI and a request on a disabled one
+
+  task test_reset_requests();
+    int enables[$] = '{60, 61, 62, 63, 64, 65, 66};
+    int addresses[$];
+    int values[$];
+
+    start_chip(enables);
+    for (int i = 0; i < 4; i++)
+      send_frame(enables[i], text_payload(200));
+    wait_idle();
+
+    // idle in memory
+    ring_command(OP_RESET_REQ, 60);
+    addresses.push_back(60);
+    ring_reads(OP_READ_DLCI, addresses, values);
+    if (values.size() == 1 && (values[0][14:13] == 2'b00 || !values[0][15]))
+      fail($sformatf("DLCI 60 state %04x after RESET_REQ", values[0]));
+    send_frame(60, text_payload(120));
+    send_frame(60, text_payload(120));
+    wait_idle();
+
+    // loading
+    send_frame(64, text_payload(1000));
+    send_frame(61, text_payload(200));
+    command_on_trigger(OP_RESET_REQ, 61, TRIGGER_LOAD_START, 61);
+    settle_if_loading(61);
+    send_frame(61, text_payload(100));
+    wait_idle();
+
+    // active
+    send_frame(62, text_payload(1598));
+    command_on_trigger(OP_RESET_REQ, 62, TRIGGER_LOAD_END, 62);
+    send_frame(62, text_payload(100));
+    wait_idle();
+
+    // draining
+    send_frame(63, text_payload(200));
+    send_frame(65, text_payload(800));
+    command_on_trigger(OP_RESET_REQ, 63, TRIGGER_DRAIN_START, 63);
+    send_frame(63, text_payload(100));
+    wait_idle();
+
+    // ENABLE of an enabled DLCI
+    ring_command(OP_ENABLE, 63);
+    ring_command(OP_NOP, 0);
+    send_frame(63, text_payload(150));
+
+    // a request on a disabled DLCI is kept until it is enabled again
+    ring_command(OP_DISABLE, 66);
+    ring_command(OP_RESET_REQ, 66);
+    ring_command(OP_NOP, 0);
+    send_frame(66, text_payload(80));
+    wait_idle();
+    ring_command(OP_ENABLE, 66);
+    ring_command(OP_NOP, 0);
+    send_frame(66, text_payload(80));
+    send_frame(66, text_payload(80));
+    wait_idle();
+  endtask
+
+  // Frame-side resets: mid-input, mid-input with the next frame offered at once, mid-output
+  // and from a random start
+
+  task test_frame_reset();
+    int enables[$] = '{70, 71, 72};
+
+    start_chip(enables);
+
+    // mid-input: the rest of the frame is taken and ignored until the next fin_sof
+    send_frame(70, text_payload(1598));
+    send_frame(71, text_payload(200));
+    command_on_trigger(OP_RESET_FRAME, 0, TRIGGER_INPUT_BYTES, 70, 300);
+    wait_ready();
+    wait_idle();
+
+    // mid-input, and the next frame's first byte waits for the first cycle after the reset
+    send_frame(71, text_payload(1598));
+    send_frame(72, text_payload(300));
+    command_on_trigger(OP_RESET_FRAME, 0, TRIGGER_INPUT_BYTES, 71, 200);
+    wait_reset_seen(8);
+    board_framer.abandon();
+    wait_ready();
+    wait_idle();
+
+    // mid-output: the cut frame is sent again in full
+    set_framer(0, 50);
+    send_frame(72, random_payload(1598));
+    send_frame(70, text_payload(300));
+    command_on_trigger(OP_RESET_FRAME, 0, TRIGGER_OUTPUT_BYTES, 0, 400);
+    set_framer(0, 100);
+    wait_ready();
+    wait_idle();
+
+    // random start, copied frames in the mix
+    set_framer(10, 70);
+    for (int i = 0; i < 5; i++)
+      send_frame(70 + random_range(0, 3), text_payload(random_range(100, 600)));
+    wait_ns(random_range(5000, 40000));
+    ring_command(OP_RESET_FRAME, 0);
+    wait_ready();
+    wait_idle();
+    set_framer(0, 100);
+    send_frame(70, text_payload(100));
+  endtask
+
+  // Core-side resets: mid-compression, mid-drain (DLCIs that were not resident keep their
+  // history), mid-load and from a random start
+
+  task test_core_reset();
+    int enables[$] = '{80, 81, 83, 84, 85};
+    int addresses[$];
+    int values[$];
+
+    start_chip(enables);
+    foreach (enables[i])
+      send_frame(enables[i], text_payload(200));
+    wait_idle();
+
+    // mid-compression of a long frame
+    send_frame(83, text_payload(1598));
+    command_on_trigger(OP_RESET_CORE, 0, TRIGGER_LOAD_END, 83);
+    expect_reset_of_resident(83, 1);
+    wait_ready();
+    wait_idle();
+
+    // mid-drain
+    send_frame(84, text_payload(300));
+    send_frame(85, text_payload(1000));
+    command_on_trigger(OP_RESET_CORE, 0, TRIGGER_DRAIN_START, 84);
+    fork
+      expect_reset_of_resident(85, 1);
+    join_none
+    expect_reset_of_resident(84, 0);
+    wait_ready();
+    addresses.push_back(84);
+    ring_reads(OP_READ_DLCI, addresses, values);
+    if (values.size() == 1 && values[0][14:13] == 2'b00)
+      fail($sformatf("DLCI 84 state %04x shows no reset pending after a reset mid-drain", values[0]));
+    wait_idle();
+    send_frame(80, text_payload(200));
+    send_frame(81, text_payload(200));
+    send_frame(84, text_payload(200));
+    wait_idle();
+
+    // mid-load
+    send_frame(85, text_payload(400));
+    send_frame(83, text_payload(400));
+    command_on_trigger(OP_RESET_CORE, 0, TRIGGER_LOAD_START, 83);
+    expect_reset_of_resident(83, 0);
+    wait_ready();
+    wait_idle();
+
+    // random start
+    set_framer(10, 80);
+    for (int i = 0; i < 5; i++)
+      send_frame(enables[random_range(0, enables.size() - 1)], text_payload(random_range(100, 600)));
+    wait_ns(random_range(5000, 50000));
+    ring_command(OP_RESET_CORE, 0);
+    wait_ready();
+    wait_idle();
+    set_framer(0, 100);
+    send_frame(81, text_payload(100));
+  endtask
+
+  // Chip reset mid-traffic from random starts at shifting phases against every clock, and
+  // together with each soft reset
+
+  task traffic_burst(int dlcis[$], int frames);
+    for (int i = 0; i < frames; i++)
+      send_frame(dlcis[random_range(0, dlcis.size() - 1)], text_payload(random_range(60, 400)));
+  endtask
+
+  task restart_after_rst_n(int dlcis[$]);
+    ring_command(OP_NOP, 0);
+    ring_command(OP_ENABLE, dlcis[0]);
+    wait_ready();
+    enable_all(dlcis[1:$]);
+  endtask
+
+  task test_chip_reset();
+    int dlcis[$] = '{90, 91, 92};
+    start_chip(dlcis);
+
+    for (int round = 0; round < 4; round++) begin
+      traffic_burst(dlcis, 4);
+      wait_ns(random_range(2000, 40000) + round * 1.37);
+      begin_rst_n();
+      send_frame(dlcis[0], text_payload(80));
+      end_rst_n();
+      restart_after_rst_n(dlcis);
+    end
+    wait_idle();
+
+    // frame side then core side, one ring word apart
+    traffic_burst(dlcis, 4);
+    wait_ns(random_range(5000, 30000));
+    ring_command(OP_RESET_FRAME, 0);
+    ring_command(OP_RESET_CORE, 0);
+    wait_ready();
+    wait_idle();
+
+    // core side, then rst_n while it is still in progress
+    traffic_burst(dlcis, 4);
+    wait_ns(random_range(5000, 30000));
+    ring_command(OP_RESET_CORE, 0);
+    wait_ns(100.0);
+    pulse_rst_n();
+    restart_after_rst_n(dlcis);
+
+    // frame side, then rst_n
+    traffic_burst(dlcis, 4);
+    wait_ns(random_range(5000, 30000));
+    ring_command(OP_RESET_FRAME, 0);
+    wait_ns(50.0);
+    pulse_rst_n();
+    restart_after_rst_n(dlcis);
+    traffic_burst(dlcis, 3);
+  endtask
+
+  // Read capture across the whole phase range of the board's clock return, with rst_n and
+  // a fresh calibration before each delay. Four other DLCIs pass through the three slots
+  // before DLCI 100 comes back, so its context is read back from memory.
+
+  task test_board_delay();
+    realtime delays[$] = '{0.5, 2.0, 3.7, 5.0, 6.3, 8.0, 9.5};
+    int dlcis[$] = '{100, 200, 300, 400};
+    int reads;
+    foreach (delays[i]) begin
+      begin_rst_n();
+      memory.board_delay = delays[i];
+      end_rst_n();
+      restart_after_rst_n(dlcis);
+      foreach (dlcis[j])
+        send_frame(dlcis[j], text_payload(120));
+      reads = memory.reads_of[100];
+      send_frame(100, text_payload(200));
+      wait_idle();
+      if (memory.reads_of[100] == reads)
+        fail($sformatf("DLCI 100 was not read back from memory at a board delay of %.1f ns",
+                       delays[i]));
+      $display("board delay %.1f ns: %0d frames checked, %0d words of DLCI 100 read back",
+               delays[i], board.frames_checked, memory.reads_of[100] - reads);
+    end
+  endtask
+
+  // Random mix of frames, ring commands and soft resets
+
+  bit commands_done;
+
+  task random_commands(int pool[$], realtime end_time);
+    int choice;
+    int dlci;
+    int addresses[$];
+    int values[$];
+    while ($realtime < end_time) begin
+      wait_ns(random_range(10000, 40000));
+      choice = random_range(0, 99);
+      dlci = pool[random_range(0, pool.size() - 1)];
+      if (choice < 25) begin
+        ring_command(OP_ENABLE, dlci);
+      end else if (choice < 40) begin
+        ring_command(OP_DISABLE, dlci);
+      end else if (choice < 70) begin
+        ring_command(OP_RESET_REQ, dlci);
+      end else if (choice < 85) begin
+        addresses.delete();
+        addresses.push_back(dlci);
+        ring_reads(OP_READ_DLCI, addresses, values);
+      end else if (choice < 92) begin
+        ring_command(OP_RESET_FRAME, 0);
+        wait_ready();
+      end else begin
+        ring_command(OP_RESET_CORE, 0);
+        wait_ready();
+      end
+    end
+    ring_command(OP_NOP, 0);
+  endtask
+
+  task test_random();
+    int pool[$] = '{random_range(0, 1023), random_range(0, 1023), random_range(0, 1023),
+                    random_range(0, 1023), random_range(0, 1023)};
+    int enables[$];
+    int choice;
+    for (int i = 0; i < 4; i++)
+      enables.push_back(pool[i]);
+    start_chip(enables);
+    set_framer(random_range(0, 30), random_range(50, 100));
+    commands_done = 0;
+    fork
+      begin
+        random_commands(pool, $realtime + 300000.0);
+        commands_done = 1;
+      end
+    join_none
+    for (int i = 0; i < 40; i++) begin
+      choice = random_range(0, 99);
+      if (choice < 4)
+        send_runt(random_range(1, 2));
+      else if (choice < 7)
+        void'(queue_item(join_bytes(frame_address(pool[0]), text_payload(random_range(10, 300))),
+                         KIND_ABORTED));
+      else if (choice < 9)
+        void'(queue_item(join_bytes(frame_address(pool[1]), random_payload(random_range(1599, 1700))),
+                         KIND_OVERSIZE));
+      else if (choice < 20)
+        send_frame(pool[random_range(0, 4)], random_payload(random_range(1, 400)));
+      else
+        send_frame(pool[random_range(0, 4)], text_payload(random_range(1, 500)));
+      if (random_chance(15))
+        wait_ns(random_range(1000, 30000));
+    end
+    while (!commands_done)
+      wait_ns(1000.0);
+    wait_idle();
+    set_framer(0, 100);
+  endtask
+
+  task run(string name);
+    case (name)
+      "workload":       test_workload();
+      "lengths":        test_lengths();
+      "runs":           test_runs();
+      "history":        test_history();
+      "sequences":      test_sequences();
+      "reset_requests": test_reset_requests();
+      "frame_reset":    test_frame_reset();
+      "core_reset":     test_core_reset();
+      "chip_reset":     test_chip_reset();
+      "board_delay":    test_board_delay();
+      "random":         test_random();
+      default:          fail($sformatf("unknown run %s", name));
+    endcase
+    finish_run();
+  endtask
+
+endclass
