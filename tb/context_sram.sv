@@ -40,16 +40,10 @@ module context_sram
 
   initial mem_fb_clk = 1'b0;
 
-  // The delay stays under one period, so neither process misses an edge while it waits.
-  always @(posedge mem_clk) begin
-    #(board_delay);
-    mem_fb_clk = 1'b1;
-  end
-
-  always @(negedge mem_clk) begin
-    #(board_delay);
-    mem_fb_clk = 1'b0;
-  end
+  // One transport-delay assignment, so that no waiting process can miss an edge when the board
+  // delay puts mem_fb_clk in the same time step as mem_clk's other edge.
+  always @(mem_clk)
+    mem_fb_clk <= #(board_delay) mem_clk;
 
   // Read data
   // The word read at a mem_clk edge turns to noise 1.5 ns after the matching mem_fb_clk edge
