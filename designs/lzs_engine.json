@@ -2,14 +2,6 @@
   "top": "lzs_engine",
   "files": [
     "rtl/lib/clock_gate.v",
-    "rtl/lib/clock_inv.v",
-    "rtl/lib/clock_mux.v",
-    "rtl/lib/delay_cell.v",
-    "rtl/lib/reset_sync.v",
-    "rtl/lib/sram_2p_1024x32.v",
-    "rtl/lib/sram_2p_512x16.v",
-    "rtl/lib/sram_2p_512x32.v",
-    "rtl/lib/sync_bit.v",
     "rtl/engine/bit_packer.v",
     "rtl/engine/lzs_control.v",
     "rtl/engine/lzs_encoder.v",
@@ -38,7 +30,6 @@
   "bench": {
     "top": "demmin_tb",
     "files": [
-      "rtl/lib/clock_gate.v",
       "rtl/lib/clock_inv.v",
       "rtl/lib/clock_mux.v",
       "rtl/lib/delay_cell.v",
