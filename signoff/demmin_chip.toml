@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/1_synth.v"
+synth = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/1_2_yosys.v"
 odb = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/6_final.odb"
 gds = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/6_final.gds"
 
@@ -52,3 +52,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan chains 4 to 7 are stitched by the flow after global placement"
+
+# The board's 10 pF lies beyond the output pads' Liberty capacitance limit (about 2.2 pF), but inside the
+# range of their delay tables, which is what the pad is held to.
+[[timing.macro_pin]]
+name = ["u_pad_mem_addr_*/pad", "u_pad_mem_dq_*/pad", "u_pad_mem_ce_n/pad", "u_pad_mem_we_n/pad", "u_pad_mem_oe_n/pad", "u_pad_mem_clk/pad", "u_pad_fout_*/pad", "u_pad_fin_ready/pad", "u_pad_ring_out/pad"]
+reason = "board load of 10 pF on the 16 mA output pads, within their delay tables"

@@ -3,7 +3,7 @@ include = "signoff/lzs_engine.limits.toml"
 design = "designs/lzs_engine.json"
 
 [files]
-synth = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/1_synth.v"
+synth = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/1_2_yosys.v"
 odb = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/6_final.odb"
 gds = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/6_final.gds"
 

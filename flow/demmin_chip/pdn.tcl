@@ -1,0 +1,193 @@
+# Core power grid: TopMetal1 and TopMetal2 ring fed by the four core supply pairs, Metal1 rails,
+# TopMetal1 vertical and TopMetal2 horizontal straps, Metal5 straps over the SRAMs
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VDD -pin_pattern {^vdd$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+add_global_connection -net VSS -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap pitch, shared by TopMetal1 and the Metal5 straps over the east and west SRAMs
+set strap_pitch 40.0
+set tm1_width 4.0
+set tm1_offset 10.0
+set tm2_width 5.0
+set tm2_offset 12.0
+
+# Core grid
+# The ring is 15 um wide on TopMetal2, so its neighbours keep 5 um from it (TM2.bR); the straps are
+# 5 um wide at most and 15 um apart.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {15.0 15.0} -spacings {5.0 5.0} \
+  -core_offsets {2.0 2.0} -starts_with GROUND
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $strap_pitch -offset $tm1_offset \
+  -spacing [expr {$strap_pitch / 2.0 - $tm1_width}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $strap_pitch -offset $tm2_offset \
+  -spacing [expr {$strap_pitch / 2.0 - $tm2_width}] -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Engine: its supply pins are TopMetal1 straps, joined from TopMetal2 by vias only
+define_pdn_grid -macro -name engine -cells lzs_engine -grid_over_pg_pins -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid engine -layers {TopMetal1 TopMetal2}
+
+# North and south SRAMs: their Metal4 supply pins run north-south, so horizontal Metal5 straps cross
+# them and rise to TopMetal1
+define_pdn_grid -macro -name sram_rows -cells {RM_IHPSG13_2P_*} -orient {R0 MX R180 MY} -grid_over_boundary
+add_pdn_stripe -grid sram_rows -layer Metal5 -width 4.0 -pitch 20.0 -offset 4.0 -spacing 6.0
+add_pdn_connect -grid sram_rows -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_rows -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Supply pads
+# Every pad carries the core rails by abutment, but the ring is joined only at the core supply
+# pads. VSS is the inner ring line and joins the pad's outer rail (TopMetal1). VDD is the outer line
+# and joins the pad's TopMetal2 pin, passing over the VSS rail. Vias are added with the second pass.
+proc master_box_in_die {inst box} {
+  set orient [$inst getOrient]
+  set transformed {}
+  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    0 0 [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]] {
+    switch $orient {
+      R0 { lappend transformed $x $y }
+      R90 { lappend transformed [expr {-$y}] $x }
+      R180 { lappend transformed [expr {-$x}] [expr {-$y}] }
+      R270 { lappend transformed $y [expr {-$x}] }
+      MY { lappend transformed [expr {-$x}] $y }
+      MX { lappend transformed $x [expr {-$y}] }
+      MXR90 { lappend transformed $y $x }
+      MYR90 { lappend transformed [expr {-$y}] [expr {-$x}] }
+    }
+  }
+  lassign $transformed x1 y1 x2 y2 ox1 oy1 ox2 oy2
+  set outline [$inst getBBox]
+  set dx [expr {[$outline xMin] - min($ox1, $ox2)}]
+  set dy [expr {[$outline yMin] - min($oy1, $oy2)}]
+  return [list [expr {min($x1, $x2) + $dx}] [expr {min($y1, $y2) + $dy}] \
+    [expr {max($x1, $x2) + $dx}] [expr {max($y1, $y2) + $dy}]]
+}
+
+proc pin_box {inst pin layer} {
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq $layer} {
+        set found [master_box_in_die $inst $box]
+        # the rail facing the core, not the bond pad side
+        if {[$box yMin] > [[$inst getMaster] getHeight] / 2} {
+          return $found
+        }
+      }
+    }
+  }
+  error "no $layer shape of $pin on [$inst getName]"
+}
+
+proc ring_line {net layer side} {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      switch $side {
+        north { set here [expr {[$box yMin] > [$core yMax]}] }
+        south { set here [expr {[$box yMax] < [$core yMin]}] }
+        east { set here [expr {[$box xMin] > [$core xMax]}] }
+        west { set here [expr {[$box xMax] < [$core xMin]}] }
+      }
+      if {$here} {
+        return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  error "no $layer ring line of $net on the $side side"
+}
+
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    sg13g2_IOPadVdd { set net VDD; set pin vdd; set pin_layer TopMetal2 }
+    sg13g2_IOPadVss { set net VSS; set pin vss; set pin_layer TopMetal1 }
+    default { continue }
+  }
+  set outline [$inst getBBox]
+  if {[$outline yMin] > [$core yMax]} {
+    set side north
+  } elseif {[$outline yMax] < [$core yMin]} {
+    set side south
+  } elseif {[$outline xMin] > [$core xMax]} {
+    set side east
+  } else {
+    set side west
+  }
+  set ring_layer [expr {$side in {north south} ? "TopMetal2" : "TopMetal1"}]
+  set strap_layer [expr {$net eq "VDD" || $side in {east west} ? "TopMetal2" : "TopMetal1"}]
+  lassign [pin_box $inst $pin $pin_layer] px1 py1 px2 py2
+  lassign [ring_line $net $ring_layer $side] rx1 ry1 rx2 ry2
+  set inset [ord::microns_to_dbu 5.0]
+  switch $side {
+    north { set box [list [expr {max($px1, [$outline xMin] + $inset)}] $ry1 [expr {min($px2, [$outline xMax] - $inset)}] $py2] }
+    south { set box [list [expr {max($px1, [$outline xMin] + $inset)}] $py1 [expr {min($px2, [$outline xMax] - $inset)}] $ry2] }
+    east { set box [list $rx1 [expr {max($py1, [$outline yMin] + $inset)}] $px2 [expr {min($py2, [$outline yMax] - $inset)}]] }
+    west { set box [list $px1 [expr {max($py1, [$outline yMin] + $inset)}] $rx2 [expr {min($py2, [$outline yMax] - $inset)}]] }
+  }
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $strap_layer] {*}$box STRIPE
+  puts "pad strap $net $side [$inst getName] $strap_layer [lmap value $box {ord::dbu_to_microns $value}]"
+}
+
+# East and west SRAMs are turned a quarter, so their Metal4 pins run east-west. pdngen lays straps
+# only in a layer's preferred direction, so Metal5 is declared vertical for a second pass and set back
+# after it. Those straps sit under the TopMetal1 straps of their own net, at the same pitch, and join
+# them along their length.
+pdngen -reset
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+$metal5 setDirection VERTICAL
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name existing -existing
+add_pdn_connect -grid existing -layers {TopMetal1 TopMetal2}
+foreach orient {R90 R270} {
+  set lefts {}
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]] && [$inst getOrient] eq $orient} {
+      lappend lefts [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    }
+  }
+  if {![llength $lefts]} {
+    continue
+  }
+  if {[llength [lsort -unique -real $lefts]] != 1} {
+    error "$orient SRAMs do not share one column: $lefts"
+  }
+  set offset [expr {fmod($tm1_offset - ([lindex $lefts 0] - $core_left), $strap_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $strap_pitch}]
+  }
+  define_pdn_grid -macro -name sram_$orient -cells {RM_IHPSG13_2P_*} -orient $orient -grid_over_boundary
+  add_pdn_stripe -grid sram_$orient -layer Metal5 -width $tm1_width -pitch $strap_pitch -offset $offset \
+    -spacing [expr {$strap_pitch / 2.0 - $tm1_width}]
+  add_pdn_connect -grid sram_$orient -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram_$orient -layers {Metal5 TopMetal1}
+}
+
+pdngen
+$metal5 setDirection HORIZONTAL
+
+# The flow runs pdngen once more after this script, which must then find only finished shapes
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name existing -existing
