@@ -1,0 +1,16 @@
+# Timing repair after the clock tree
+
+# Port budgets count from the registers' mean clock arrival, which exists only now, so the SDC is read
+# again before repair. SDC_FILE is gone by this stage and FLOW_SDC names the same file.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,165 @@
+# Physical flow of both levels on ORFS
+
+# Each stage keeps a hash of its inputs' content and of the previous stage's results, and runs
+# again only when that hash changes. File dates play no part, so touched sources cost no rerun.
+
+FLOW_THREADS := 8
+FLOW_STAGES := synth floorplan place cts route finish
+SHA := sha256sum
+
+ORFS_STEPS_synth := do-yosys-canonicalize do-yosys do-1_synth
+ORFS_STEPS_floorplan := do-floorplan
+ORFS_STEPS_place := do-place
+ORFS_STEPS_cts := do-cts
+ORFS_STEPS_route := do-route
+ORFS_STEPS_finish := do-finish do-gds
+
+PREVIOUS_floorplan := synth
+PREVIOUS_place := floorplan
+PREVIOUS_cts := place
+PREVIOUS_route := cts
+PREVIOUS_finish := route
+
+# Results that stand for each stage downstream
+STAGE_RESULTS_synth := 1_2_yosys.v 1_synth.sdc
+STAGE_RESULTS_floorplan := 2_floorplan.odb
+STAGE_RESULTS_place := 3_place.odb
+STAGE_RESULTS_cts := 4_cts.odb
+STAGE_RESULTS_route := 5_route.odb
+STAGE_RESULTS_finish := 6_final.odb 6_final.gds
+
+FLOW_LIB_FILES = $(addprefix $(ROOT)/flow/lib/,settings.mk tracks.tcl fastroute.tcl wrappers.tcl hold_wrappers.tcl \
+	supply.tcl connect_supplies.tcl scan.tcl place_repair.tcl post_cts.tcl global_route.tcl)
+FLOW_TOOLS = $(shell { openroad -version; yosys -V; } 2>/dev/null)
+
+# Level template: $(1) target prefix, $(2) variable prefix, $(3) work folder, $(4) design name
+define flow_level
+$(2)_RESULTS := $(3)/results/ihp-sg13g2/$(4)/base
+$(2)_REPORTS := $(3)/reports/ihp-sg13g2/$(4)/base
+$(2)_LOGS := $(3)/logs/ihp-sg13g2/$(4)/base
+$(2)_STAMPS := $(3)/stamps
+$(2)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$($(2)_CONFIG) WORK_HOME=$(3) \
+	NUM_CORES=$$(FLOW_THREADS) $$($(2)_ORFS_ARGS)
+
+.PHONY: $(addprefix $(1)-,$(FLOW_STAGES))
+$$(foreach stage,$(FLOW_STAGES),$$(eval $$(call flow_stage,$(1),$(2),$$(stage))))
+endef
+
+# Stage template: $(1) target prefix, $(2) variable prefix, $(3) stage
+define flow_stage
+$(1)-$(3): $$($(2)_STAMPS)/$(3).done
+
+$$($(2)_STAMPS)/$(3).hash: $(if $(PREVIOUS_$(3)),$$($(2)_STAMPS)/$(PREVIOUS_$(3)).done) FORCE
+	@mkdir -p $$(@D)
+	@for result in $(STAGE_RESULTS_$(3)); do [ -f $$($(2)_RESULTS)/$$$$result ] || rm -f $$($(2)_STAMPS)/$(3).done; done
+	@{ echo "$$(FLOW_TOOLS) $$($(2)_ORFS_ARGS)"; \
+	   $(if $(PREVIOUS_$(3)),cat $$($(2)_STAMPS)/$(PREVIOUS_$(3)).results;) \
+	   $$(SHA) $$($(2)_INPUTS_$(3)) | sed 's| .*/| |'; } | $$(SHA) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || { mv $$@.new $$@; echo "$(1)-$(3): inputs changed"; }
+
+$$($(2)_STAMPS)/$(3).done: $$($(2)_STAMPS)/$(3).hash
+	@echo "$(1)-$(3): running"
+	@start=$$$$(date +%s); \
+	$$($(2)_ORFS) $(ORFS_STEPS_$(3)) > $$($(2)_STAMPS)/$(3).log 2>&1 || \
+	  { tail -40 $$($(2)_STAMPS)/$(3).log; echo "$(1)-$(3): failed, see $$($(2)_STAMPS)/$(3).log"; exit 1; }; \
+	echo "$(1)-$(3): done in $$$$(( $$$$(date +%s) - start )) s"
+	@cd $$($(2)_RESULTS) && $$(SHA) $(STAGE_RESULTS_$(3)) > $$($(2)_STAMPS)/$(3).results
+	@touch $$@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# lzs_engine
+ENGINE_FLOW := $(ROOT)/flow/lzs_engine
+ENGINE_RTL = $(sort $(wildcard $(ROOT)/rtl/engine/*.v)) $(ROOT)/rtl/lib/clock_gate.v
+ENGINE_ORFS_ARGS = $(if $(WINDOW_BYTES),WINDOW_BYTES=$(WINDOW_BYTES))
+
+ENGINE_INPUTS_synth = $(ENGINE_RTL) $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/flow.sdc \
+	$(ROOT)/constraints/lzs_engine.func.sdc $(ROOT)/flow/lib/settings.mk
+ENGINE_INPUTS_floorplan = $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_FLOW)/pdn.tcl $(FLOW_LIB_FILES)
+ENGINE_INPUTS_place = $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/pins.tcl $(ENGINE_FLOW)/scan_stitch.tcl $(FLOW_LIB_FILES)
+ENGINE_INPUTS_cts = $(ENGINE_FLOW)/config.mk $(ROOT)/constraints/lzs_engine.func.sdc $(FLOW_LIB_FILES)
+ENGINE_INPUTS_route = $(ENGINE_FLOW)/config.mk $(FLOW_LIB_FILES)
+ENGINE_INPUTS_finish = $(ENGINE_FLOW)/config.mk $(FLOW_LIB_FILES)
+
+ENGINE_CONFIG := $(ENGINE_FLOW)/config.mk
+$(eval $(call flow_level,engine,ENGINE,$(BUILD)/lzs_engine,lzs_engine))
+
+# demmin_chip
+CHIP_FLOW := $(ROOT)/flow/demmin_chip
+CHIP_FLOW_FILES = $(sort $(wildcard $(CHIP_FLOW)/*))
+CHIP_RTL = $(sort $(wildcard $(ROOT)/rtl/chip/*.v $(ROOT)/rtl/core/*.v $(ROOT)/rtl/lib/*.v))
+CHIP_ORFS_ARGS =
+
+CHIP_INPUTS_synth = $(CHIP_RTL) $(CHIP_FLOW_FILES) $(sort $(wildcard $(ROOT)/constraints/demmin_chip.*.sdc)) \
+	$(ROOT)/flow/lib/settings.mk
+CHIP_INPUTS_floorplan = $(CHIP_FLOW_FILES) $(FLOW_LIB_FILES) $(wildcard $(ENGINE_RESULTS)/lzs_engine.lef)
+CHIP_INPUTS_place = $(CHIP_FLOW_FILES) $(FLOW_LIB_FILES)
+CHIP_INPUTS_cts = $(CHIP_FLOW_FILES) $(sort $(wildcard $(ROOT)/constraints/demmin_chip.*.sdc)) $(FLOW_LIB_FILES)
+CHIP_INPUTS_route = $(CHIP_FLOW_FILES) $(FLOW_LIB_FILES)
+CHIP_INPUTS_finish = $(CHIP_FLOW_FILES) $(FLOW_LIB_FILES) $(wildcard $(ENGINE_RESULTS)/6_final.gds)
+
+CHIP_CONFIG := $(CHIP_FLOW)/config.mk
+$(eval $(call flow_level,chip,CHIP,$(BUILD)/demmin_chip,demmin_chip))
+
+# Engine reports
+.PHONY: engine-cells engine-timing
+engine-cells: engine-synth
+	@python3 $(ROOT)/flow/lib/cell_count.py $(ENGINE_REPORTS)/synth_stat.txt | tee $(ENGINE_REPORTS)/logic_cells.txt
+
+engine-timing: engine-place
+	@cd $(ROOT) && PROJECT_ROOT=$(ROOT) FLOW_SDC=$(ENGINE_FLOW)/flow.sdc TIMING_ODB=$(ENGINE_PLACED) \
+	  openroad -exit -no_init -threads 2 $(ROOT)/flow/lib/report_timing.tcl > $(ENGINE_REPORTS)/placed_timing.txt 2>&1
+	@grep -E '^(wns|tns|worst)' $(ENGINE_REPORTS)/placed_timing.txt
+
+# Timing views and abstract of the routed engine, for the top
+.PHONY: engine-views
+engine-views: engine-finish
+	@for corner in fast typ slow; do \
+	  cd $(ROOT) && VIEW_CORNER=$$corner VIEW_RESULTS=$(ENGINE_RESULTS) PROJECT_ROOT=$(ROOT) FLOW_SDC=$(ENGINE_FLOW)/flow.sdc \
+	  openroad -exit -no_init -threads 2 $(ENGINE_FLOW)/views.tcl > $(ENGINE_LOGS)/views_$$corner.log 2>&1 || \
+	  { tail -20 $(ENGINE_LOGS)/views_$$corner.log; exit 1; }; \
+	  echo "engine-views: $(ENGINE_RESULTS)/lzs_engine_$$corner.lib"; done
+	@echo "engine-views: $(ENGINE_RESULTS)/lzs_engine.lef"
+
+# Checks of the placed engine
+ENGINE_PLACED = $(ENGINE_RESULTS)/3_place.odb
+ENGINE_CHECKS := $(BUILD)/lzs_engine/checks
+CHECK_FLOORPLAN = openroad -exit -no_init -threads 2 $(ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: engine-checks engine-check-floorplan engine-check-floorplan-fails ci-flow
+engine-checks: engine-place
+	@mkdir -p $(ENGINE_CHECKS)
+	@cd $(ROOT) && for mode in func shift; do \
+	  CHECK_ODB=$(ENGINE_PLACED) CHECK_REPORT=$(ENGINE_CHECKS)/design_$$mode.txt \
+	  CHECK_SDC=$(ROOT)/constraints/lzs_engine.$$mode.sdc \
+	  openroad -exit -no_init -threads 2 $(ROOT)/flow/lib/check_design.tcl > $(ENGINE_CHECKS)/design_$$mode.log 2>&1 || \
+	  { grep -E '^FAIL' $(ENGINE_CHECKS)/design_$$mode.log; tail -5 $(ENGINE_CHECKS)/design_$$mode.log; exit 1; }; done
+	@grep -hE '^\[ERROR' $(ENGINE_LOGS)/[123]_*.log > $(ENGINE_CHECKS)/errors.txt || true
+	@if [ -s $(ENGINE_CHECKS)/errors.txt ]; then cat $(ENGINE_CHECKS)/errors.txt; exit 1; fi
+	@grep -hE '^check' $(ENGINE_CHECKS)/design_*.log
+
+# The flow's own settings, as ORFS resolves them, for the floorplan check
+ENGINE_SETTINGS = $(shell $(ENGINE_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER 2>/dev/null | \
+	sed -n 's/^\([A-Z_]*\): \(.*\)$$/\1 \2/p')
+
+engine-check-floorplan: engine-place
+	@mkdir -p $(ENGINE_CHECKS)
+	@cd $(ROOT) && CHECK_ODB=$(ENGINE_PLACED) CHECK_CONFIG=$(ENGINE_FLOW)/floorplan_targets.tcl \
+	  CHECK_SETTINGS="$(ENGINE_SETTINGS)" $(CHECK_FLOORPLAN) > $(ENGINE_CHECKS)/floorplan.log 2>&1 || \
+	  { grep -E '^(check|PASS|FAIL)' $(ENGINE_CHECKS)/floorplan.log; tail -3 $(ENGINE_CHECKS)/floorplan.log; exit 1; }
+	@grep -E '^(check|PASS|FAIL)' $(ENGINE_CHECKS)/floorplan.log
+
+# The check must reject a floorplan held to a wrong target: here the engine is asked for 5 scan chains.
+engine-check-floorplan-fails: engine-place
+	@mkdir -p $(ENGINE_CHECKS)
+	@cd $(ROOT) && if CHECK_ODB=$(ENGINE_PLACED) CHECK_CONFIG=$(ENGINE_FLOW)/floorplan_targets.tcl \
+	  CHECK_SETTINGS="$(ENGINE_SETTINGS)" CHECK_SCAN_CHAINS=5 $(CHECK_FLOORPLAN) > $(ENGINE_CHECKS)/floorplan_wrong.log 2>&1; then \
+	  echo "check_floorplan passed a wrong target"; exit 1; \
+	else grep -E '^FAIL' $(ENGINE_CHECKS)/floorplan_wrong.log; echo "check_floorplan rejected the wrong target, as it must"; fi
+
+ci-flow: engine-place engine-checks engine-check-floorplan engine-check-floorplan-fails
+	@if [ -f $(ROOT)/signoff/lzs_engine.toml ]; then \
+	  cd $(ROOT) && signoff run signoff/lzs_engine.toml --early $(ENGINE_PLACED) --out $(BUILD)/lzs_engine/signoff_early; \
+	else echo "signoff/lzs_engine.toml not present, early sign-off skipped"; fi

@@ -1,0 +1,24 @@
+# The README's test command, as CI runs it
+
+SIGNOFF_CI := $(BUILD)/signoff_ci
+CHIP_SYNTH_NETLIST = $(BUILD)/demmin_chip/results/ihp-sg13g2/demmin_chip/base/1_2_yosys.v
+
+.PHONY: test test-units test-signoff test-chip-early
+
+test: test-units test-signoff ci-flow test-chip-early
+
+test-units: model-test ctx-unit frame-unit engine-unit
+
+# Both levels side by side: the lock, the design description, the bench and its mutants
+test-signoff:
+	@mkdir -p $(SIGNOFF_CI)
+	@signoff run signoff/lzs_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/lzs_engine \
+	  > $(SIGNOFF_CI)/lzs_engine.log 2>&1 & engine=$$!; \
+	signoff run signoff/demmin_chip.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/demmin_chip \
+	  > $(SIGNOFF_CI)/demmin_chip.log 2>&1 & chip=$$!; \
+	status=0; wait $$engine || status=1; wait $$chip || status=1; \
+	cat $(SIGNOFF_CI)/lzs_engine.log $(SIGNOFF_CI)/demmin_chip.log; exit $$status
+
+# The top is judged early on its synthesized netlist
+test-chip-early: chip-synth
+	signoff run signoff/demmin_chip.toml --early $(CHIP_SYNTH_NETLIST) --out $(SIGNOFF_CI)/demmin_chip_early
