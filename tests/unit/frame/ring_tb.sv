@@ -335,7 +335,7 @@ module ring_tb;
 
     // status and window
     check_register(10'h000, 16'h8000, "STATUS");
-    check_register(10'h001, 128, "WINDOW");
+    check_register(10'h001, 192, "WINDOW");
 
     // DLCI commands
     run_command(4'd3, 10'd1023, result);
