@@ -24,14 +24,14 @@ its run has passed, and the table is updated as tests land.
      - The preload takes the W newest bytes, W/4 + 1 words back from the word with the newest byte, shifted by the
        write position modulo 4. The valid mask is the smaller of the fill and the bytes preloaded.
      - Bench run with a DLCI change on every frame and frame lengths of all four residues modulo 4, every output
-       decoded and compared (planned).
+       decoded and compared (passed in bench runs lengths and workload).
    * - R2
      - serious
      - A literal followed by 177 zero bytes makes a 61-bit match token, which overflows the 64-bit accumulator when
        25 bits are already held. A 1,597-byte match makes a 441-bit token.
      - Tokens carry a count of ``1111`` nibbles and the final nibble through a FIFO, and the packer expands them at
        up to 32 bits a cycle.
-     - Bench run with runs of 8, 22, 23, 67, 68, 83 and 1,597 equal bytes at 7-bit and 11-bit offsets (planned).
+     - Bench run with runs of 8, 22, 23, 67, 68, 83 and 1,597 equal bytes at 7-bit and 11-bit offsets (passed in bench run runs).
    * - R3
      - serious
      - A core-side reset after the first drain burst leaves the memory copy half new, and the next frame on that DLCI
@@ -40,7 +40,7 @@ its run has passed, and the table is updated as tests land.
      - Each buffer side keeps a committed pointer that moves only at frame boundaries, and a reset rewinds that side
        to it. The core-side reset keeps the slot tags and gives every resident DLCI a reset pending.
      - Bench runs with each soft reset alone and both together, mid-frame on each side and mid-drain, each followed by
-       an access in the first cycle after the reset ends (planned).
+       an access in the first cycle after the reset ends (passed in bench runs frame_reset, core_reset and chip_reset).
    * - R4
      - serious
      - In shift mode a 0, 1, 0, 1 pattern through a reset synchronizer's output flop clears every core flop every
@@ -53,7 +53,7 @@ its run has passed, and the table is updated as tests land.
      - With frames A, B, B queued, the third request finds B neither active nor draining and loads it from memory
        without the second frame's bytes. With A, B, A the third request is told to keep a slot that is about to drain.
      - One request is outstanding. It is issued at the rotation and judged against the roles its frame will meet.
-     - Bench sequences A, B, B and A, B, A and A, B, C, A, and the slot ownership model check (planned).
+     - Bench sequences A, B, B and A, B, A and A, B, C, A, and the slot ownership model check (passed in bench run sequences; the model check passed).
    * - R6
      - serious
      - With frames A, A the second request reads the directory before the first frame's sequence number and write
@@ -61,7 +61,7 @@ its run has passed, and the table is updated as tests land.
      - While a DLCI is resident its tag holds the live entry, which is written back when the slot is released. The
        directory is read only for a DLCI in no slot.
      - Bench run with long same-DLCI runs checking every sequence number, and the directory pipeline model check
-       (planned).
+       (passed in bench run history).
    * - R7
      - serious
      - A north-edge address bit driven from a controller 2 mm away, against a ``mem_clk`` driver 0.5 mm away, has
@@ -77,20 +77,20 @@ its run has passed, and the table is updated as tests land.
      - After ``rst_n`` the directory is cleared with 1,024 writes. Frames and ring commands wait until it is done,
        and ``READY`` shows when.
      - Four-state reset simulation, and a bench run that sends a frame in the first cycle that ``READY`` allows
-       (planned).
+       (passed in bench run lengths).
    * - R9
      - minor
      - A 1,600-byte incompressible frame becomes 1,805 bytes, more than the chip's own input limit.
      - No fallback to an uncompressed frame. The framer must accept output frames of up to 1,806 bytes, as the
        interface states.
-     - Bench run with a maximum-length random frame (planned).
+     - Bench run with a maximum-length random frame (passed in bench run runs).
    * - R10
      - minor
      - A hash candidate that is not word-aligned needs a second word, and with one lookup a cycle about half the
        lookups are lost. The directory had no write position, so it was lost at the first wrap.
      - The decision stage lags the lookahead by at least 14 cycles. Directory entries hold an 11-bit write position
        and a wrapped flag.
-     - Compression figure of the workload run, and a bench run past the 2 KB wrap (planned).
+     - Compression figure of the workload run, and a bench run past the 2 KB wrap (passed in bench runs workload and history).
    * - R11
      - minor
      - The frame inputs need about 1.6 ns of added delay to meet 2 ns of hold against 3.5 ns of insertion, not
@@ -122,7 +122,7 @@ its run has passed, and the table is updated as tests land.
      - The read FIFO is written on every ``mem_fb_clk`` edge, and the latency is measured with two marker words
        after every reset of the core side.
      - Bench runs at several board delays spread over one clock period, after ``rst_n`` and after ``RESET_CORE``,
-       checking every word read (planned).
+       checking every word read (passed in bench run board_delay, seven delays from 0.5 to 9.5 ns).
    * - R16
      - serious
      - A soft reset that asserts asynchronously inside an SRAM's setup or hold window can let a write go through with
@@ -137,20 +137,20 @@ its run has passed, and the table is updated as tests land.
        cleared, so the peer resynchronizes to the wrong bytes.
      - The reset state is sampled again when the slot becomes active, and a set bit starts the frame from an empty
        history with R = 1.
-     - Bench run with ``RESET_REQ`` in each cycle of a load, and the slot ownership model check (planned).
+     - Bench run with ``RESET_REQ`` in each cycle of a load, and the slot ownership model check (passed in bench run reset_requests; the model check passed).
    * - R18
      - serious
      - If bytes entered the history at the lookahead stage, the far hash candidates (offsets 2,030 to 2,047) would be
        overwritten before their compare, and the encoder would emit matches that the decoder resolves to other bytes.
      - A new byte enters the history only at the decision stage.
-     - Bench run on a wrapped history with matches at offsets 2,030 to 2,047, every output decoded (planned).
+     - Bench run on a wrapped history with matches at offsets 2,030 to 2,047, every output decoded (passed in bench run history).
    * - R19
      - serious
      - The committed buffer pointers jump by a whole frame at a time, so several bits change at once and a Gray-coded
        crossing can deliver a value that was never sent.
      - Each committed pointer crosses as a held word with a toggle handshake.
      - Sign-off clock-domain crossing check, and a bench run of back-to-back 3-byte and 1,600-byte frames with resets
-       of each side during transfers (planned).
+       of each side during transfers (the unit bench of the pointer transfer passed at 40 random clock pairs; a random delay per synchronizer bit is not simulated).
    * - R20
      - serious
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) is timed in neither the ``func`` nor the ``shift`` SDC, so

@@ -43,9 +43,9 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "lzs_engine"
-lef = "build/lzs_engine/views/lzs_engine.lef"
+lef = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/lzs_engine.lef"
 gds = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/6_final.gds"
-lib = { slow = "build/lzs_engine/views/lzs_engine_slow.lib", typical = "build/lzs_engine/views/lzs_engine_typ.lib", fast = "build/lzs_engine/views/lzs_engine_fast.lib" }
+lib = { slow = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/lzs_engine_slow.lib", typical = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/lzs_engine_typ.lib", fast = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/lzs_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -32,6 +32,25 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Engine port budgets. Every port is registered inside the engine and at the other end, so the outside of each
+# port gets about 6 ns of the 10 ns cycle (the slot path's wire legs keep over 6 ns, see the specification, section
+# Budgets), and a quarter of the 40 ns period more in shift mode.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lzs_engine.func.sdc"]
@@ -45,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
+
+# The engine's own unit bench, at its ports with behavioural slot banks
+[[extra_bench]]
+top = "lzs_engine_tb"
+files = ["tests/unit/engine/slot_model.sv", "tests/unit/engine/lzs_engine_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

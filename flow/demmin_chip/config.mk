@@ -16,7 +16,7 @@ export SDC_FILE = $(CHIP_FLOW)/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Hardened engine: the views its own flow writes, one corner a session
-ENGINE_VIEWS ?= $(CHIP_ROOT)/build/lzs_engine/views
+ENGINE_VIEWS ?= $(CHIP_ROOT)/build/lzs_engine/results/ihp-sg13g2/lzs_engine/base
 ENGINE_LEF ?= $(ENGINE_VIEWS)/lzs_engine.lef
 ENGINE_SLOW_LIB ?= $(ENGINE_VIEWS)/lzs_engine_slow.lib
 ENGINE_FAST_LIB ?= $(ENGINE_VIEWS)/lzs_engine_fast.lib

@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is setup at the slow corner (1.08 V, 125 C) with 5% derates and the
+SDC's uncertainty, clocks ideal before the clock tree; hold is at the fast corner. Overflow and DRC are blank where
+the run stopped before global and detailed routing. Cell counts are logic cells, buffers and ties aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - W
+     - Logic cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Utilization
+   * - engine-place-01
+     - lzs_engine
+     - placement
+     - 128
+     - 13,878
+     - +0.93
+     - 0
+     - +0.09
+     - 
+     - 
+     - 
+   * - chip-place-01
+     - demmin_chip
+     - placement
+     - 128
+     - 11,231 (top only)
+     - +0.09
+     - 0
+     - -0.73 (before hold repair)
+     - 
+     - 
+     - 56%
+   * - engine-place-02
+     - lzs_engine
+     - placement
+     - 192
+     - 17,779
+     - +0.57
+     - 0
+     - +0.08
+     - 
+     - 
+     - 57%
