@@ -20,5 +20,19 @@ test-signoff:
 	cat $(SIGNOFF_CI)/lzs_engine.log $(SIGNOFF_CI)/demmin_chip.log; exit $$status
 
 # The top is judged early on its synthesized netlist
-test-chip-early: chip-synth
+test-chip-early: engine-views-placed
+	$(MAKE) chip-synth CHIP_ORFS_ARGS="ENGINE_VIEWS=$(ENGINE_PLACED_VIEWS) ENGINE_GDS="
 	signoff run signoff/demmin_chip.toml --early $(CHIP_SYNTH_NETLIST) --out $(SIGNOFF_CI)/demmin_chip_early
+
+# CI places the engine but does not route it, so the top's early check reads views of the placed engine.
+ENGINE_PLACED_VIEWS := $(BUILD)/lzs_engine/views_placed
+
+.PHONY: engine-views-placed
+engine-views-placed: engine-place
+	@mkdir -p $(ENGINE_PLACED_VIEWS)
+	@for corner in fast typ slow; do \
+	  cd $(ROOT) && VIEW_CORNER=$$corner VIEW_RESULTS=$(ENGINE_PLACED_VIEWS) VIEW_ODB=$(ENGINE_PLACED) \
+	  PROJECT_ROOT=$(ROOT) FLOW_SDC=$(ENGINE_FLOW)/flow.sdc \
+	  openroad -exit -no_init -threads 2 $(ENGINE_FLOW)/views.tcl > $(ENGINE_PLACED_VIEWS)/views_$$corner.log 2>&1 || \
+	  { tail -20 $(ENGINE_PLACED_VIEWS)/views_$$corner.log; exit 1; }; done
+	@ls $(ENGINE_PLACED_VIEWS)/lzs_engine.lef $(ENGINE_PLACED_VIEWS)/lzs_engine_slow.lib

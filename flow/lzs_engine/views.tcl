@@ -9,8 +9,12 @@ set libs [dict create \
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[dict get $libs $corner]
 
 set results $::env(VIEW_RESULTS)
-read_db $results/6_final.odb
-if {[file exists $results/6_final.spef]} {
+set odb $results/6_final.odb
+if {[info exists ::env(VIEW_ODB)]} {
+  set odb $::env(VIEW_ODB)
+}
+read_db $odb
+if {![info exists ::env(VIEW_ODB)] && [file exists $results/6_final.spef]} {
   read_spef $results/6_final.spef
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
