@@ -52,3 +52,14 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 
      - 
      - 57%
+   * - chip-place-02
+     - demmin_chip
+     - placement
+     - 192
+     - 11,330 (top only; 29,109 with the engine)
+     - +0.65 (core_clk +1.69)
+     - 0
+     - -0.73 (before hold repair)
+     - 
+     - 
+     - 59%

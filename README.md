@@ -9,22 +9,25 @@ frame before. The chip is built in IHP SG13G2 with a 91-pad ring, nine two-port 
 
 ![Placed floorplan of demmin_chip](runs/floorplan.png)
 
-The picture is the placed top from run `chip-place-01` (runs/chip-place-01.rst): pad ring, slot banks on the north
+The picture is the placed top from run `chip-place-02` (runs/chip-place-02.rst), drawn by flow/demmin_chip/floorplan_image.py: pad ring, slot banks on the north
 and east edges, input buffer west, output buffer and directory south, and the engine partition east of the centre.
 
 ## Status
 
 This is the trial netlist: the full-size RTL, its testbench and models, the constraints, and the flow through
 placement at both levels. The design is not signed off. Clock trees, routing, GDS, seal ring and fill, and sign-off in
-full are the next pass; signoff/pending lists every open item with its figure.
+full are the next pass; signoff/pending lists every open item with its figure. The figures below come from the RTL
+as of commit 45f9006 (WINDOW_BYTES = 192); later commits changed only benches, scripts and documents.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
-| 100 MHz at the slow corner, placed setup WNS no worse than -0.5 ns (engine) | see runs/ | engine-place-01 |
-| 100 MHz at the slow corner, placed setup WNS no worse than -0.5 ns (top) | see runs/ | chip-place-01 |
-| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | see runs/ | synthesis at W = 192 |
-| Four-cycle slot latency at every slot | by construction in the RTL; timed in placement | chip-place-01 |
+| 100 MHz at the slow corner, placed setup WNS no worse than -0.5 ns (engine) | +0.57 ns, TNS 0 | engine-place-02 |
+| 100 MHz at the slow corner, placed setup WNS no worse than -0.5 ns (top) | +0.65 ns, TNS 0 (core_clk +1.69 ns); hold -0.73 ns before repair | chip-place-02 |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 29,109 at W = 192 (engine 17,779, top 11,330): 891 short at the bound | engine-place-02, chip-place-02 |
+| Four-cycle slot latency at every slot | by construction in the RTL; no own check yet | |
+| Every output frame decodes to its input (bench, twelve runs) | 12 of 12 pass in signoff's bench at both levels | bench-01 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 16 of 30 and 10 of 20, chip 23 of 30 and 13 of 20 (open) | mutants-01 |
 | Insertion delay 3.5 ns or less | not measured yet (no clock tree) | |
 | Static IR drop within 3% (2% top, 1% engine) | not measured yet | |
 | DRC and LVS clean with seal ring and fill | not run yet | |
