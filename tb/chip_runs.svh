@@ -20,6 +20,32 @@ class chip_runs extends bench_helpers;
     return result;
   endfunction
 
+  // A frame whose tokens are checked once it has come out
+  function frame_item send_tracked(int dlci, byte_queue payload);
+    return queue_item(make_frame(dlci, payload), KIND_NORMAL);
+  endfunction
+
+  // A repeat placed by a test must end in one match of the given offset that starts within
+  // its first five bytes. Head table collisions with the bytes around it can cost a lookup or
+  // two (an entry overwritten, or older candidates holding the read port), but not the rest.
+  function void expect_repeat(frame_item item, int first, int length, int offset);
+    lzs_stats tokens;
+    int last = first + length - 1;
+    if (!board.frame_tokens.exists(item.id)) begin
+      fail($sformatf("frame %0d, repeat %0d bytes back: no compressed frame decoded", item.id, offset));
+      return;
+    end
+    tokens = board.frame_tokens[item.id];
+    foreach (tokens.token_first[t])
+      if (tokens.token_first[t] <= last && last < tokens.token_first[t] + tokens.token_length[t]) begin
+        if (tokens.token_offset[t] != offset || tokens.token_first[t] > first + 4)
+          fail($sformatf("frame %0d: bytes %0d to %0d repeat %0d bytes back, but their last token starts at %0d with offset %0d",
+                         item.id, first, last, offset, tokens.token_first[t], tokens.token_offset[t]));
+        return;
+      end
+    fail($sformatf("frame %0d: no token covers byte %0d", item.id, last));
+  endfunction
+
   task set_framer(int gap_percent, int ready_percent);
     board_framer.gap_percent = gap_percent;
     board_framer.ready_percent = ready_percent;
@@ -52,6 +78,12 @@ class chip_runs extends bench_helpers;
       item.done_time = 0;
       $display("RESET_REQ on DLCI %0d finished during its load", dlci);
     end
+  endtask
+
+  // The frame side must show its reset on fin_ready after the last RESET_FRAME was loaded.
+  task expect_frame_reset();
+    if (last_ready_low_run < last_load_time)
+      fail("fin_ready did not drop for a frame-side reset after RESET_FRAME");
   endtask
 
   task wait_reset_seen(int samples);
@@ -181,17 +213,19 @@ class chip_runs extends bench_helpers;
                      board.longest_output));
   endtask
 
-  // Sequence numbers, history wrap and far offsets on one DLCI: 257 frames check every sequence number through
-  // the wrap, then four patterns are repeated 2,030, 2,040, 2,047 and 2,048 bytes later,
-  // each followed by a run of one byte. Runs fill the space between, so that few hash heads
-  // are overwritten and the patterns stay findable. The last is just out of reach.
+  // Sequence numbers, history wrap and far offsets on one DLCI: 257 frames check every sequence
+  // number through the wrap, then eight patterns, one at each byte lane twice, are repeated
+  // from 400 to 2,048 bytes later. Runs of one byte fill the space between, so that few hash
+  // heads are overwritten and the hash search must find every repeat in reach. The last is
+  // just out of reach.
 
   task test_history();
-    int offsets[4] = '{2030, 2040, 2047, 2048};
+    int offsets[8] = '{400, 777, 1001, 1500, 2030, 2040, 2047, 2048};
     int enables[$] = '{3};
-    byte_queue patterns[4];
+    byte_queue patterns[8];
     byte_queue layout;
     byte unsigned filler = 8'h7A;
+    frame_item frames[$];
     int target;
 
     start_chip(enables);
@@ -200,17 +234,107 @@ class chip_runs extends bench_helpers;
 
     foreach (patterns[i]) begin
       patterns[i] = random_payload(20);
-      layout = join_bytes(layout, join_bytes(patterns[i], repeat_byte(filler, 20)));
+      foreach (patterns[i][j])
+        if (patterns[i][j] == filler)
+          patterns[i][j] = ~filler;
     end
-    foreach (patterns[i]) begin
-      target = 40 * i + offsets[i];
-      layout = join_bytes(layout, repeat_byte(filler, target - layout.size()));
-      layout = join_bytes(layout, patterns[i]);
-    end
-    layout = join_bytes(layout, repeat_byte(filler, 30));
+    layout = repeat_byte(filler, 2048 + 8 * 41);
+    foreach (patterns[i])
+      foreach (patterns[i][j]) begin
+        layout[41 * i + j] = patterns[i][j];
+        layout[41 * i + offsets[i] + j] = patterns[i][j];
+      end
     for (int first = 0; first < layout.size(); first += 800)
-      send_frame(3, slice_bytes(layout, first, 800));
+      frames.push_back(send_tracked(3, slice_bytes(layout, first, 800)));
     wait_idle();
+
+    // No repeat straddles a frame boundary.
+    foreach (patterns[i]) begin
+      target = 41 * i + offsets[i];
+      if (offsets[i] <= 2047)
+        expect_repeat(frames[target / 800], target % 800, 20, offsets[i]);
+    end
+
+    window_edges(3);
+  endtask
+
+  // Window edges after a reset request, at several fills f. The next frame copies the W - 1
+  // bytes that end f bytes back, W being the window depth, so that only the window can match
+  // them. Its first W - 1 - f bytes come from stale slot bytes before position 0, which no
+  // match may use, and the rest must be one match of offset W - 1. The stale bytes are those
+  // the DLCI's history held before the request.
+  task window_edges(int dlci);
+    int fills[4] = '{5, 40, 100, 150};
+    byte unsigned old[2048];
+    byte_queue held;
+    byte_queue copy;
+    frame_item item;
+    int window;
+    int position;
+
+    read_register(REG_WINDOW, window);
+    old = board.models[dlci].history.data;
+    foreach (fills[n]) begin
+      if (fills[n] >= window)
+        continue;
+      ring_command(OP_RESET_REQ, dlci);
+      ring_command(OP_NOP, 0);
+      held = random_payload(fills[n]);
+      send_frame(dlci, held);
+      copy.delete();
+      for (int k = 0; k < window - 1; k++) begin
+        position = fills[n] - window + 1 + k;
+        copy.push_back(position >= 0 ? held[position] : old[position + 2048]);
+      end
+      item = send_tracked(dlci, copy);
+      wait_idle();
+      expect_repeat(item, window - 1 - fills[n], fills[n], window - 1);
+    end
+  endtask
+
+  // Commands that only read or do nothing, loaded while frames of one DLCI go in and out,
+  // must leave the traffic alone: no soft reset, no calibration, no frame lost or cut. Unused
+  // opcodes and register addresses read 0.
+  task quiet_commands();
+    int opcodes[$];
+    int addresses[$];
+    int tickets[$];
+    int calibrations = memory.calibration_writes;
+    realtime start = $realtime;
+
+    for (int i = 0; i < 6; i++)
+      send_frame(1, text_payload(600));
+    for (int address = 0; address < 12; address++) begin
+      opcodes.push_back(OP_READ_REG);
+      addresses.push_back(address);
+    end
+    opcodes.push_back(OP_READ_REG);
+    addresses.push_back(10'h3FF);
+    for (int opcode = 8; opcode < 16; opcode++) begin
+      opcodes.push_back(opcode);
+      addresses.push_back(1);
+    end
+    opcodes.push_back(OP_READ_DLCI);
+    addresses.push_back(1);
+    opcodes.push_back(OP_NOP);
+    addresses.push_back(0);
+
+    foreach (opcodes[i])
+      tickets.push_back(ring.post(command_word(opcodes[i], addresses[i])));
+    foreach (opcodes[i]) begin
+      ring_complete(tickets[i], opcodes[i], addresses[i]);
+      if (last_response[28:27] != 2'b00 || !last_response[31])
+        fail($sformatf("ring response %08x to a quiet command shows a side in reset", last_response));
+      if (i > 0 && (opcodes[i - 1] >= 8 || (opcodes[i - 1] == OP_READ_REG && addresses[i - 1] >= 10))
+          && last_response[15:0] != 16'h0000)
+        fail($sformatf("ring response %08x: opcode %0d at %03x should read 0", last_response,
+                       opcodes[i - 1], addresses[i - 1]));
+    end
+    wait_idle();
+    if (last_ready_low_run >= start)
+      fail("fin_ready dropped for 8 cycles while only quiet commands were loaded");
+    if (memory.calibration_writes != calibrations)
+      fail("a read calibration ran while only quiet commands were loaded");
   endtask
 
   // Request order and frame kinds: A,B,B / A,C,A / A,B,C,A queued back to back, copied frames of
@@ -225,6 +349,7 @@ class chip_runs extends bench_helpers;
     foreach (order[i])
       send_frame(order[i], text_payload(random_range(40, 160)));
     wait_idle();
+    quiet_commands();
 
     send_runt(1);
     send_runt(2);
@@ -320,33 +445,46 @@ class chip_runs extends bench_helpers;
 
   task test_frame_reset();
     int enables[$] = '{70, 71, 72};
+    int lost;
+    int resent;
 
     start_chip(enables);
 
-    // mid-input: the rest of the frame is taken and ignored until the next fin_sof
+    // mid-input: the rest of the frame is taken and ignored until the next fin_sof. The
+    // command is loaded within 500 bytes of the 1,600, so the frame is lost for certain.
+    lost = board.lost_frames;
     send_frame(70, text_payload(1598));
     send_frame(71, text_payload(200));
     command_on_trigger(OP_RESET_FRAME, 0, TRIGGER_INPUT_BYTES, 70, 300);
+    expect_frame_reset();
     wait_ready();
     wait_idle();
+    if (board.lost_frames != lost + 1)
+      fail($sformatf("%0d frames lost to a RESET_FRAME in the middle of a 1,600-byte input frame, 1 expected",
+                     board.lost_frames - lost));
 
     // mid-input, and the next frame's first byte waits for the first cycle after the reset
     send_frame(71, text_payload(1598));
     send_frame(72, text_payload(300));
     command_on_trigger(OP_RESET_FRAME, 0, TRIGGER_INPUT_BYTES, 71, 200);
+    expect_frame_reset();
     wait_reset_seen(8);
     board_framer.abandon();
     wait_ready();
     wait_idle();
 
     // mid-output: the cut frame is sent again in full
+    resent = board.resent_frames;
     set_framer(0, 50);
     send_frame(72, random_payload(1598));
     send_frame(70, text_payload(300));
     command_on_trigger(OP_RESET_FRAME, 0, TRIGGER_OUTPUT_BYTES, 0, 400);
+    expect_frame_reset();
     set_framer(0, 100);
     wait_ready();
     wait_idle();
+    if (board.resent_frames != resent + 1)
+      fail("an output frame cut by RESET_FRAME 400 bytes in was not sent again");
 
     // random start, copied frames in the mix
     set_framer(10, 70);
@@ -476,25 +614,54 @@ class chip_runs extends bench_helpers;
 
   // Read capture across the whole phase range of the board's clock return, with rst_n and
   // a fresh calibration before each delay. Four other DLCIs pass through the three slots
-  // before DLCI 100 comes back, so its context is read back from memory.
+  // before DLCI 100 comes back, so its context is read back from memory. Its history starts
+  // with the two calibration marker words, which the drain writes and the load reads, and its
+  // second frame repeats four patterns of its first 256 bytes back, beyond the window, so the
+  // head table must survive the trip through memory.
 
   task test_board_delay();
     realtime delays[$] = '{0.5, 2.0, 3.7, 5.0, 6.3, 8.0, 9.5};
     int dlcis[$] = '{100, 200, 300, 400};
+    byte_queue markers = '{8'hC3, 8'hA5, 8'h3C, 8'h5A};
+    byte unsigned filler = 8'h2E;
+    byte unsigned lead = 8'h5F;
+    byte_queue patterns[4];
+    byte_queue first;
+    byte_queue second;
+    frame_item item;
     int reads;
     foreach (delays[i]) begin
       begin_rst_n();
       memory.board_delay = delays[i];
       end_rst_n();
       restart_after_rst_n(dlcis);
+
+      first = join_bytes(markers, repeat_byte(filler, 236));
+      second = repeat_byte(lead, 24 + 4 * 41);
+      foreach (patterns[p]) begin
+        patterns[p] = random_payload(20);
+        foreach (patterns[p][j])
+          if (patterns[p][j] == filler || patterns[p][j] == lead)
+            patterns[p][j] = 8'h00;
+        foreach (patterns[p][j]) begin
+          first[8 + 41 * p + j] = patterns[p][j];
+          second[24 + 41 * p + j] = patterns[p][j];
+        end
+      end
+      second = join_bytes(second, text_payload(60));
+
+      send_frame(dlcis[0], first);
       foreach (dlcis[j])
-        send_frame(dlcis[j], text_payload(120));
+        if (j > 0)
+          send_frame(dlcis[j], text_payload(120));
       reads = memory.reads_of[100];
-      send_frame(100, text_payload(200));
+      item = send_tracked(100, second);
       wait_idle();
       if (memory.reads_of[100] == reads)
         fail($sformatf("DLCI 100 was not read back from memory at a board delay of %.1f ns",
                        delays[i]));
+      foreach (patterns[p])
+        expect_repeat(item, 24 + 41 * p, 20, 256);
       $display("board delay %.1f ns: %0d frames checked, %0d words of DLCI 100 read back",
                delays[i], board.frames_checked, memory.reads_of[100] - reads);
     end

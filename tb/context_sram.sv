@@ -81,6 +81,8 @@ module context_sram
   int last_read_edge;
   realtime last_change_time;
   realtime last_edge_time;
+  realtime last_dq_change;
+  realtime last_write_time;
 
   // The simulator gives no z state and resolves two drivers of the bus as their OR, so the
   // chip is seen driving when the bus differs from the memory's own word, or from 0 when
@@ -109,7 +111,7 @@ module context_sram
       if (checking && !mem_ce_n)
         fail("mem_ce_n is 0 during rst_n");
     end else if (checking) begin
-      if (!mem_ce_n && $realtime - last_change_time < setup_time)
+      if ($realtime - last_change_time < setup_time)
         fail($sformatf("memory address or control changed %.2f ns before mem_clk",
                        $realtime - last_change_time));
 
@@ -126,6 +128,9 @@ module context_sram
           fail($sformatf("write to %06x with mem_oe_n at 0", address));
         if (last_read_edge == edge_count - 1)
           fail($sformatf("write to %06x in the cycle after a read, with no idle cycle", address));
+        if ($realtime - last_dq_change < setup_time)
+          fail($sformatf("write data changed %.2f ns before mem_clk", $realtime - last_dq_change));
+        last_write_time = $realtime;
         if (offset >= 1024 && offset < 1536 && mem_dq[14:11] != 4'b0000)
           fail($sformatf("head table word %04x at %06x has bits 14 to 11 set", mem_dq, address));
         memory[address] = mem_dq;
@@ -159,11 +164,19 @@ module context_sram
   end
 
   // Hold at the SRAM pins
+  // A change in the time step of the edge itself counts as a hold violation here when the edge
+  // was seen first, and as a setup violation above when the change was.
   always @(mem_addr or mem_ce_n or mem_we_n or mem_oe_n) begin
-    if (checking && rst_n && $realtime - last_edge_time < hold_time && $realtime > last_edge_time)
+    if (checking && rst_n && $realtime - last_edge_time < hold_time && edge_count != 0)
       fail($sformatf("memory address or control changed %.2f ns after mem_clk",
                      $realtime - last_edge_time));
     last_change_time = $realtime;
+  end
+
+  always @(mem_dq) begin
+    if (checking && rst_n && $realtime - last_write_time < hold_time && total_writes != 0)
+      fail($sformatf("write data changed %.2f ns after mem_clk", $realtime - last_write_time));
+    last_dq_change = $realtime;
   end
 
   // rst_n: the chip may read only what it has written since
@@ -184,6 +197,8 @@ module context_sram
     last_read_edge = -2;
     last_change_time = 0;
     last_edge_time = 0;
+    last_dq_change = 0;
+    last_write_time = -100.0;
     calibration_writes = 0;
     calibration_reads = 0;
     last_calibration_write = 0;

@@ -38,6 +38,7 @@ package demmin_scoreboard_pkg;
     realtime   last_core_reset;
     realtime   last_soft_reset;
     lzs_stats  run_stats;
+    lzs_stats  frame_tokens [int];
     bit        verbose;
     realtime   core_period;
 
@@ -262,6 +263,7 @@ package demmin_scoreboard_pkg;
               if (verdict.acknowledged)
                 tally[REG_RESET_ACKS]++;
               run_stats.add(verdict.stats);
+              frame_tokens[sent.id] = verdict.stats;
             end
           end
           return "";

@@ -178,6 +178,24 @@ module demmin_tb;
     end
   end
 
+  // Runs of fin_ready at 0 while rst_n is high. A frame-side reset holds it low for 16 cycles,
+  // and the input buffer is never full in the runs that look for one.
+  int      ready_low_count;
+  realtime ready_low_start;
+  realtime last_ready_low_run;
+
+  always @(posedge frame_clk) begin
+    if (rst_n && board_framer.fin_ready_sampled === 1'b0) begin
+      if (ready_low_count == 0)
+        ready_low_start = $realtime;
+      ready_low_count++;
+      if (ready_low_count == 8)
+        last_ready_low_run = ready_low_start;
+    end else begin
+      ready_low_count = 0;
+    end
+  end
+
   task automatic run_watchdog();
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: run %s still going after %0d us", test_name, watchdog_us));
@@ -204,6 +222,9 @@ module demmin_tb;
     release_time = 0;
     core_reset_time = 0;
     calibration_due = 0;
+    ready_low_count = 0;
+    ready_low_start = 0;
+    last_ready_low_run = -1.0;
     board = new;
     board.verbose = $test$plusargs("verbose");
     board.source = board_framer.source;

@@ -279,6 +279,11 @@ package demmin_tb_pkg;
     int farthest_offset;
     int far_matches;
 
+    // tokens of one frame by payload index, offset 0 for a literal
+    int token_first[$];
+    int token_length[$];
+    int token_offset[$];
+
     function new();
       literals = 0;
       short_matches = 0;
@@ -346,6 +351,9 @@ package demmin_tb_pkg;
         if (reader.overrun)
           return "stream ends inside a literal";
         history.push(byte'(code));
+        stats.token_first.push_back(payload.size());
+        stats.token_length.push_back(1);
+        stats.token_offset.push_back(0);
         payload.push_back(byte'(code));
         stats.literals++;
       end else begin
@@ -384,6 +392,9 @@ package demmin_tb_pkg;
         if (payload.size() + length > length_limit)
           return $sformatf("match of %0d at offset %0d runs past %0d bytes",
                            length, offset, length_limit);
+        stats.token_first.push_back(payload.size());
+        stats.token_length.push_back(length);
+        stats.token_offset.push_back(offset);
         for (int i = 0; i < length; i++) begin
           payload.push_back(history.back(offset));
           history.push(history.back(offset));

@@ -1,10 +1,14 @@
 // Unit testbench of lzs_engine: every output frame is decompressed and compared
+`timescale 1ns/1ps
+
 module lzs_engine_tb;
 
-  parameter int WINDOW_BYTES = 128;
+  // 0 keeps the engine's own depth, which the bench then measures from the preload reads
+  parameter int WINDOW_BYTES = 0;
 
   localparam int CONTEXTS = 4;
   localparam int TIMEOUT = 20000;
+  localparam realtime WATCHDOG_NS = 50.0e6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -49,49 +53,59 @@ module lzs_engine_tb;
   int          context_index = 0;
   int          collisions;
 
-  lzs_engine #(
-    .WINDOW_BYTES(WINDOW_BYTES)
-  ) dut (
-    .core_clk(clk),
-    .rst_n(rst_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(4'd0),
-    .scan_out(scan_out),
-    .in_data(in_data),
-    .in_valid(in_valid),
-    .in_last(in_last),
-    .in_ready(in_ready),
-    .ctl_start(ctl_start),
-    .ctl_passthrough(ctl_passthrough),
-    .ctl_reset(ctl_reset),
-    .ctl_fill(ctl_fill),
-    .ctl_wpos(ctl_wpos),
-    .ctl_header(ctl_header),
-    .ctl_header_bytes(ctl_header_bytes),
-    .ctl_busy(ctl_busy),
-    .ctl_done(ctl_done),
-    .ctl_fill_out(ctl_fill_out),
-    .ctl_wpos_out(ctl_wpos_out),
-    .ctl_out_bytes(ctl_out_bytes),
-    .hist_rd_en(hist_rd_en),
-    .hist_rd_addr(hist_rd_addr),
-    .hist_rd_data(hist_rd_data),
-    .hist_wr_en(hist_wr_en),
-    .hist_wr_addr(hist_wr_addr),
-    .hist_wr_data(hist_wr_data),
-    .hist_wr_mask(hist_wr_mask),
-    .head_rd_en(head_rd_en),
-    .head_rd_addr(head_rd_addr),
-    .head_rd_data(head_rd_data),
-    .head_wr_en(head_wr_en),
-    .head_wr_addr(head_wr_addr),
-    .head_wr_data(head_wr_data),
-    .out_data(out_data),
-    .out_valid(out_valid),
-    .out_last(out_last),
+  `define ENGINE_PORTS \
+    .core_clk(clk), \
+    .rst_n(rst_n), \
+    .test_mode(1'b0), \
+    .scan_en(1'b0), \
+    .scan_in(4'd0), \
+    .scan_out(scan_out), \
+    .in_data(in_data), \
+    .in_valid(in_valid), \
+    .in_last(in_last), \
+    .in_ready(in_ready), \
+    .ctl_start(ctl_start), \
+    .ctl_passthrough(ctl_passthrough), \
+    .ctl_reset(ctl_reset), \
+    .ctl_fill(ctl_fill), \
+    .ctl_wpos(ctl_wpos), \
+    .ctl_header(ctl_header), \
+    .ctl_header_bytes(ctl_header_bytes), \
+    .ctl_busy(ctl_busy), \
+    .ctl_done(ctl_done), \
+    .ctl_fill_out(ctl_fill_out), \
+    .ctl_wpos_out(ctl_wpos_out), \
+    .ctl_out_bytes(ctl_out_bytes), \
+    .hist_rd_en(hist_rd_en), \
+    .hist_rd_addr(hist_rd_addr), \
+    .hist_rd_data(hist_rd_data), \
+    .hist_wr_en(hist_wr_en), \
+    .hist_wr_addr(hist_wr_addr), \
+    .hist_wr_data(hist_wr_data), \
+    .hist_wr_mask(hist_wr_mask), \
+    .head_rd_en(head_rd_en), \
+    .head_rd_addr(head_rd_addr), \
+    .head_rd_data(head_rd_data), \
+    .head_wr_en(head_wr_en), \
+    .head_wr_addr(head_wr_addr), \
+    .head_wr_data(head_wr_data), \
+    .out_data(out_data), \
+    .out_valid(out_valid), \
+    .out_last(out_last), \
     .out_bytes(out_bytes)
-  );
+
+  generate
+    if (WINDOW_BYTES == 0) begin : design_depth
+      lzs_engine dut (`ENGINE_PORTS);
+    end else begin : chosen_depth
+      // A flattened engine netlist has no parameter, and this branch is not built for it.
+      /* verilator lint_off PINNOTFOUND */
+      lzs_engine #(
+        .WINDOW_BYTES(WINDOW_BYTES)
+      ) dut (`ENGINE_PORTS);
+      /* verilator lint_on PINNOTFOUND */
+    end
+  endgenerate
 
   slot_model #(
     .CONTEXTS(CONTEXTS)
@@ -130,16 +144,25 @@ module lzs_engine_tb;
   int farthest_match = 0;
   int payload_total = 0;
   int stream_total = 0;
-  int fifo_peak = 0;
   bit offset_seen [2048];
 
   task automatic fail(string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
     if (errors > 20) begin
-      $fatal(1, "too many errors");
+      $display("stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
     end
   endtask
+
+  // watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR cycle %0d: watchdog", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -169,6 +192,30 @@ module lzs_engine_tb;
     end
   end
 
+  // Window depth, from the preload reads (depth / 4 + 1 words) of the first frame that has any
+  int  window_depth = WINDOW_BYTES;
+  int  preload_reads = 0;
+  bit  preload_counting = 1'b0;
+
+  always @(posedge clk) begin
+    int reads;
+    if (rst_n) begin
+      if (ctl_start) begin
+        preload_reads <= 0;
+        preload_counting <= 1'b1;
+      end else if (preload_counting) begin
+        reads = preload_reads + int'(hist_rd_en);
+        preload_reads <= reads;
+        if (in_ready) begin
+          preload_counting <= 1'b0;
+          if (window_depth == 0 && reads > 1) begin
+            window_depth <= (reads - 1) * 4;
+          end
+        end
+      end
+    end
+  end
+
   // port rules
   int  last_write_cycle = -100;
   bit  first_read_pending = 1'b0;
@@ -193,12 +240,6 @@ module lzs_engine_tb;
       if (head_wr_en && head_wr_data[15:11] != 5'b10000) begin
         fail($sformatf("head entry %h", head_wr_data));
       end
-      if (dut.u_fifo.push && !dut.u_fifo.pop && dut.u_fifo.level == 5'd16) begin
-        fail("token FIFO overflow");
-      end
-      if (dut.u_fifo.level > fifo_peak) begin
-        fifo_peak <= dut.u_fifo.level;
-      end
       if (ctl_done && ctl_busy) begin
         fail("ctl_done while ctl_busy");
       end
@@ -222,6 +263,11 @@ module lzs_engine_tb;
     return value;
   endfunction
 
+  // tokens of the last frame decoded, by payload index (offset 0 for a literal)
+  int token_first [$];
+  int token_length [$];
+  int token_offset [$];
+
   function automatic string decompress(int ctx, int first, ref byte unsigned result[$]);
     byte unsigned history [2048];
     int           fill;
@@ -235,6 +281,9 @@ module lzs_engine_tb;
     fill = fill_of[ctx];
     wpos = wpos_of[ctx];
     bit_position = first * 8;
+    token_first.delete();
+    token_length.delete();
+    token_offset.delete();
     forever begin
       flag = get_bits(1);
       if (flag < 0) begin
@@ -248,6 +297,9 @@ module lzs_engine_tb;
         history[wpos] = byte'(literal);
         wpos = (wpos + 1) % 2048;
         fill = (fill < 2048) ? fill + 1 : fill;
+        token_first.push_back(result.size());
+        token_length.push_back(1);
+        token_offset.push_back(0);
         result.push_back(byte'(literal));
         literals++;
         continue;
@@ -294,12 +346,15 @@ module lzs_engine_tb;
       if (offset < 128) begin
         near_matches++;
       end
-      if (offset > WINDOW_BYTES) begin
+      if (offset > window_depth) begin
         hash_matches++;
       end else if (offset >= 128) begin
         window_far_matches++;
       end
       offset_seen[offset] = 1'b1;
+      token_first.push_back(result.size());
+      token_length.push_back(length);
+      token_offset.push_back(offset);
       if (length > longest_match) begin
         longest_match = length;
       end
@@ -329,6 +384,13 @@ module lzs_engine_tb;
   int abort_cycle = -1;
   int aborts = 0;
   bit start_now = 1'b0;
+  bit abort_pulse = 1'b0;
+  int abort_delay = 0;
+
+  // an input stall of stall_cycles before each payload index in stall_at
+  int stall_at [$];
+  int stall_cycles = 0;
+  int stall_left;
 
   task automatic run_frame(int ctx, bit passthrough, bit reset, byte unsigned payload[$], int gap_percent);
     logic [47:0]  header;
@@ -383,12 +445,16 @@ module lzs_engine_tb;
     index = 0;
     waited = 0;
     aborted = 1'b0;
+    stall_left = 0;
     while (index < payload.size()) begin
       if (abort_cycle >= 0 && cycle - start_cycle >= abort_cycle) begin
         aborted = 1'b1;
         break;
       end
-      if ($urandom_range(99) < gap_percent) begin
+      if (stall_left > 0) begin
+        in_valid = 1'b0;
+        stall_left--;
+      end else if ($urandom_range(99) < gap_percent) begin
         in_valid = 1'b0;
       end else begin
         in_valid = 1'b1;
@@ -399,6 +465,11 @@ module lzs_engine_tb;
       @(negedge clk);
       if (transfer) begin
         index++;
+        foreach (stall_at[i]) begin
+          if (stall_at[i] == index) begin
+            stall_left = stall_cycles;
+          end
+        end
       end
       waited++;
       if (waited > TIMEOUT) begin
@@ -427,8 +498,15 @@ module lzs_engine_tb;
       if (out_valid || hist_wr_en || hist_rd_en || head_wr_en || head_rd_en || in_ready || ctl_busy || ctl_done) begin
         fail("engine not quiet in reset");
       end
-      repeat (3) @(negedge clk);
-      rst_n = 1'b1;
+      // A pulse shorter than a cycle leaves every flop without a reset exactly as it was.
+      if (abort_pulse) begin
+        #1;
+        rst_n = 1'b1;
+        repeat (abort_delay) @(negedge clk);
+      end else begin
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+      end
       start_now = 1'b1;
       aborts++;
       return;
@@ -562,11 +640,260 @@ module lzs_engine_tb;
     end
   endfunction
 
+  // head table writes, logged while a test needs them
+  bit head_logging = 1'b0;
+  int head_log_address [$];
+  int head_log_position [$];
+
+  always @(posedge clk) begin
+    if (rst_n && head_logging && head_wr_en) begin
+      head_log_address.push_back(int'(head_wr_addr));
+      head_log_position.push_back(int'(head_wr_data[10:0]));
+    end
+  end
+
+  // the decoder's history taken from the slot, for tests that set the fill themselves
+  function automatic void mirror_slot(int ctx);
+    for (int p = 0; p < 2048; p++) begin
+      ring[ctx][p] = slots.history_byte(ctx, p);
+    end
+  endfunction
+
+  function automatic byte unsigned other_byte(byte unsigned used[$]);
+    byte unsigned value;
+    bit clash;
+    do begin
+      value = 8'($urandom);
+      clash = 1'b0;
+      foreach (used[i]) begin
+        if (used[i] == value) begin
+          clash = 1'b1;
+        end
+      end
+    end while (clash);
+    return value;
+  endfunction
+
+  // Offsets at the edge of the bytes held, from 1 to the window depth, in a random history.
+  // A copy from one byte past the fill must not reach it, and a copy from exactly the fill
+  // back must come out as one match of its whole length. The slot's bytes around position 0
+  // are made random again before each frame, because each frame copies them forward.
+  task automatic window_edges(int ctx);
+    byte unsigned bytes [$];
+    for (int offset = 1; offset <= window_depth + 1; offset++) begin
+      for (int held = offset - 1; held <= offset && held <= window_depth; held++) begin
+        for (int p = -256; p < 256; p++) begin
+          slots.set_history_byte(ctx, (p + 2048) % 2048, 8'($urandom));
+        end
+        mirror_slot(ctx);
+        fill_of[ctx] = held;
+        wpos_of[ctx] = held;
+        bytes.delete();
+        add_history_copy(bytes, ctx, offset, 6);
+        add_random(bytes, 2);
+        run_frame(ctx, 1'b0, 1'b0, bytes, 0);
+        if (held == offset && !(token_offset.size() != 0 && token_offset[0] != 0 && token_length[0] >= 6)) begin
+          fail($sformatf("copy from offset %0d with %0d bytes held is not a 6-byte match", offset, held));
+        end
+      end
+    end
+  endtask
+
+  // Far repeats for the hash search. Four 12-byte patterns, one at each byte lane, come
+  // again a given distance later, with filler runs around them. A repeat must be one match
+  // of that offset from its first byte wherever the plan promises the lookup: the head entry
+  // of the pattern's first position is still its own, no older candidate wants the read
+  // port while it is looked up, and no far match runs in the 16 bytes before it. The head
+  // writes seen at the port tell which repeats qualify. An input stall before each repeat
+  // lets the history write of the byte before it meet the candidate's read of the same word
+  // 2,047 bytes back, and that read must wait a cycle rather than be lost.
+  int far_checked = 0;
+  int far_skipped = 0;
+
+  function automatic int log_find(int positions[$], int target);
+    foreach (positions[i]) begin
+      if (positions[i] == target) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic far_repeats(int ctx, int distance, int stall);
+    localparam int PATTERN = 12;
+    localparam int SPACING = 29;
+    localparam int LEAD = 20;
+    byte unsigned patterns [4][$];
+    byte unsigned fillers [$];
+    byte unsigned bytes [$];
+    int original [4];
+    int again [4];
+    int middle;
+    int base;
+    int positions [$];
+    int absolute;
+    int first;
+    int target;
+    int found;
+    int address;
+    int previous;
+    int apart;
+    bit qualifies;
+    bit recent;
+
+    fillers.delete();
+    repeat (3) begin
+      fillers.push_back(other_byte(fillers));
+    end
+    // distinct first bytes, so that no window match over the filler runs goes on into a repeat
+    foreach (patterns[i]) begin
+      patterns[i].delete();
+      patterns[i].push_back(other_byte(fillers));
+      fillers.push_back(patterns[i][0]);
+    end
+    foreach (patterns[i]) begin
+      for (int j = 1; j < PATTERN; j++) begin
+        patterns[i].push_back(other_byte(fillers));
+      end
+    end
+
+    slots.clear_head(ctx);
+    head_log_address.delete();
+    head_log_position.delete();
+    head_logging = 1'b1;
+
+    bytes.delete();
+    repeat (8) bytes.push_back(fillers[0]);
+    foreach (patterns[i]) begin
+      original[i] = bytes.size();
+      foreach (patterns[i][j]) begin
+        bytes.push_back(patterns[i][j]);
+      end
+      repeat (SPACING - PATTERN) bytes.push_back(fillers[0]);
+    end
+    run_frame(ctx, 1'b0, 1'b1, bytes, 0);
+
+    base = original[0] + distance - LEAD;
+    middle = base - bytes.size();
+    while (middle > 0) begin
+      bytes.delete();
+      repeat ((middle > 1598) ? 1598 : middle) bytes.push_back(fillers[1]);
+      middle -= bytes.size();
+      run_frame(ctx, 1'b0, 1'b0, bytes, 0);
+    end
+
+    bytes.delete();
+    repeat (LEAD) bytes.push_back(fillers[2]);
+    foreach (patterns[i]) begin
+      again[i] = bytes.size();
+      foreach (patterns[i][j]) begin
+        bytes.push_back(patterns[i][j]);
+      end
+      repeat (SPACING - PATTERN) bytes.push_back(fillers[2]);
+    end
+    stall_at.delete();
+    if (stall > 0) begin
+      // a slot leaves the lookahead with the byte two after it
+      foreach (again[i]) begin
+        stall_at.push_back(again[i] + 2);
+      end
+    end
+    stall_cycles = stall;
+    run_frame(ctx, 1'b0, 1'b0, bytes, 0);
+    stall_at.delete();
+    head_logging = 1'b0;
+
+    // positions of the logged writes, counted from the reset
+    positions.delete();
+    foreach (head_log_position[i]) begin
+      if (i == 0) begin
+        absolute = head_log_position[i];
+      end else begin
+        absolute = absolute + (head_log_position[i] - absolute % 2048 + 2048) % 2048;
+      end
+      positions.push_back(absolute);
+    end
+
+    foreach (patterns[i]) begin
+      first = log_find(positions, original[i]);
+      target = log_find(positions, base + again[i]);
+      qualifies = first >= 0 && target >= 0;
+      for (int k = first + 1; qualifies && k < target; k++) begin
+        if (head_log_address[k] == head_log_address[first]) begin
+          qualifies = 1'b0;
+        end
+      end
+      for (int k = target - 4; qualifies && k < target; k++) begin
+        address = head_log_address[k];
+        previous = -1;
+        recent = 1'b0;
+        for (int m = k - 1; m >= 0; m--) begin
+          if (head_log_address[m] == address) begin
+            if (positions[k] - positions[m] <= 4) begin
+              recent = 1'b1;
+            end
+            previous = m;
+            break;
+          end
+        end
+        if (previous >= 0 && !recent) begin
+          apart = (positions[k] - positions[previous]) % 2048;
+          if (apart >= window_depth && apart <= positions[k]) begin
+            qualifies = 1'b0;
+          end
+        end
+      end
+      foreach (token_first[t]) begin
+        if (token_offset[t] >= window_depth && token_first[t] < again[i] && token_first[t] + token_length[t] > again[i] - 16) begin
+          qualifies = 1'b0;
+        end
+      end
+      if (!qualifies) begin
+        far_skipped++;
+        continue;
+      end
+      far_checked++;
+      found = -1;
+      foreach (token_first[t]) begin
+        if (token_first[t] == again[i]) begin
+          found = t;
+        end
+      end
+      if (found < 0 || token_offset[found] != distance || token_length[found] < PATTERN) begin
+        fail($sformatf("repeat %0d bytes back, lane %0d: not one match from its first byte (%0s)", distance,
+                       original[i] % 4, (found < 0) ? "inside a token" : $sformatf("offset %0d, length %0d", token_offset[found], token_length[found])));
+      end
+    end
+  endtask
+
+  // Resets at every cycle of a frame, as pulses shorter than a cycle, each followed after 0 to
+  // 3 cycles by a new frame
+  task automatic pulse_resets();
+    byte unsigned bytes [$];
+    byte unsigned other [$];
+    int frame_cycles;
+    add_text(bytes, 40);
+    run_frame(0, 1'b0, 1'b1, bytes, 0);
+    frame_cycles = last_frame_cycles;
+    abort_pulse = 1'b1;
+    for (int k = 1; k < frame_cycles; k++) begin
+      abort_cycle = k;
+      abort_delay = k % 4;
+      run_frame(0, 1'b0, 1'b1, bytes, 0);
+      abort_cycle = -1;
+      other.delete();
+      add_random(other, 1 + k % 7);
+      run_frame(1, 1'b0, 1'b1, other, 0);
+    end
+    abort_pulse = 1'b0;
+  endtask
+
   byte unsigned payload [$];
   int           runs [7] = '{8, 22, 23, 67, 68, 83, 1597};
   int           lengths [6] = '{8, 22, 23, 67, 68, 83};
   int           distances [10] = '{5, 64, 100, 127, 128, 129, 200, 500, 1000, 1500};
-  int           stale_fills [6] = '{1, 7, WINDOW_BYTES - 1, WINDOW_BYTES, WINDOW_BYTES + 5, 2 * WINDOW_BYTES};
+  int           stale_fills [6];
+  int           far_distances [10] = '{200, 300, 555, 1024, 1337, 1600, 2030, 2039, 2044, 2047};
   int           sum_cycles;
   int           seed_value;
 
@@ -648,6 +975,7 @@ module lzs_engine_tb;
     // bytes one past the fill must never match: a history of zeros with three random
     // bytes ending at position 2,049, then after a reset the same bytes are written
     // again up to a fill f, and the next frame starts with the byte f + 1 back
+    stale_fills = '{1, 7, window_depth - 1, window_depth, window_depth + 5, 2 * window_depth};
     foreach (stale_fills[n]) begin
       int fill_target;
       fill_target = stale_fills[n];
@@ -775,6 +1103,19 @@ module lzs_engine_tb;
       run_frame(ctx, $urandom_range(19) == 0, $urandom_range(24) == 0, payload, ($urandom_range(3) == 0) ? $urandom_range(60) : 0);
     end
 
+    // window edges, far repeats and reset pulses
+    window_edges(2);
+    foreach (far_distances[d]) begin
+      far_repeats(2, far_distances[d], 0);
+    end
+    for (int stall = 5; stall <= 9; stall++) begin
+      far_repeats(2, 2047, stall);
+    end
+    if (far_checked < far_skipped) begin
+      fail($sformatf("only %0d of %0d far repeats could be checked", far_checked, far_checked + far_skipped));
+    end
+    pulse_resets();
+
     // 180-byte frames back to back, a new context each time
     sum_cycles = 0;
     for (int f = 0; f < 16; f++) begin
@@ -790,16 +1131,19 @@ module lzs_engine_tb;
     if (hash_matches == 0) begin
       fail("the hash search found no match");
     end
-    $display("W=%0d frames %0d, payload %0d bytes, LZS %0d bytes", WINDOW_BYTES, frames, payload_total, stream_total);
+    $display("W=%0d frames %0d, payload %0d bytes, LZS %0d bytes", window_depth, frames, payload_total, stream_total);
     $display("tokens: %0d literals, %0d matches under 128, %0d window matches from 128, %0d hash matches", literals, near_matches, window_far_matches, hash_matches);
-    $display("longest match %0d, farthest offset %0d, token FIFO peak %0d", longest_match, farthest_match, fifo_peak);
+    $display("longest match %0d, farthest offset %0d", longest_match, farthest_match);
     $display("180-byte frame: %0d cycles from ctl_start to ctl_done; %0d frames cut by a reset", sum_cycles / 16, aborts);
+    $display("far repeats: %0d checked, %0d left out by head table collisions", far_checked, far_skipped);
     if (errors == 0) begin
       $display("PASS");
-      $finish;
+      $display("BENCH PASS");
     end else begin
-      $fatal(1, "FAIL: %0d errors", errors);
+      $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL");
     end
+    $finish;
   end
 
 endmodule

@@ -1,4 +1,5 @@
 // Behavioral slot banks: history 512x32 and head table 512x16 for each context
+`timescale 1ns/1ps
 module slot_model #(
   parameter int CONTEXTS = 4
 ) (
@@ -69,6 +70,17 @@ module slot_model #(
     end
     head_rd_data <= head_sram;
   end
+
+  // empty head table, as the context's clear leaves it
+  function automatic void clear_head(int c);
+    for (int a = 0; a < 512; a++) begin
+      head[c][a] = 16'd0;
+    end
+  endfunction
+
+  function automatic void set_history_byte(int c, int position, logic [7:0] value);
+    hist[c][(position % 2048) / 4][(position % 4) * 8 +: 8] = value;
+  endfunction
 
   function automatic logic [7:0] history_byte(int c, int position);
     logic [31:0] word;

@@ -27,10 +27,24 @@ as of commit 45f9006 (WINDOW_BYTES = 192); later commits changed only benches, s
 | About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 29,109 at W = 192 (engine 17,779, top 11,330): 891 short at the bound | engine-place-02, chip-place-02 |
 | Four-cycle slot latency at every slot | by construction in the RTL; no own check yet | |
 | Every output frame decodes to its input (bench, twelve runs) | 12 of 12 pass in signoff's bench at both levels | bench-01 |
-| Mutants caught: 26 of 30 and 14 of 20 | engine 16 of 30 and 10 of 20, chip 23 of 30 and 13 of 20 (open) | mutants-01 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 (21 of 30 without its unit bench, which a release does not count), chip 27 of 30 and 17 of 20 | mutants-02 |
 | Insertion delay 3.5 ns or less | not measured yet (no clock tree) | |
 | Static IR drop within 3% (2% top, 1% engine) | not measured yet | |
 | DRC and LVS clean with seal ring and fill | not run yet | |
+
+## Open items
+
+- The engine meets the random-mutant bar only with its unit bench as an extra bench, which a release does not count
+  (21 of 30 with the chip bench alone, runs/mutants-02.rst).
+- Hold at the fast corner (-0.73 ns before repair), clock trees, routing, GDS with seal ring and fill, and every
+  sign-off check after placement.
+- Scan: the engine's four chains are stitched and balanced (932 to 933 flops); the top's four chains and the chip-level
+  shift simulation come with the second pass.
+- The scan capture mode (test_mode 1, scan_en 0, every domain on the scan clock) is specified but has no SDC yet.
+- The locked limits give `mem_dq*` a `sg13g2_buf_4` driver behind a 10 pF load. On an inout pin that driver puts
+  about 10 ns in front of the read data, so read capture cannot meet its 1.5 to 5.5 ns window in sign-off; we think
+  this limit misstates the board, where the SRAM's own output drives the trace, and list it here until it is decided.
+- The planned size is about 1,000 logic cells above what the design reaches at the largest accepted window.
 
 ## Using it
 
