@@ -21,7 +21,7 @@ set_timing_derate -late -net_delay 1.05
 # Functional mode holds the scan muxes and the clock gates' test enable off. The flow sets
 # lzs_engine_test_pins_free so that one set of runs also repairs hold on the shift paths.
 if {![info exists ::lzs_engine_test_pins_free]} {
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Drivers and loads

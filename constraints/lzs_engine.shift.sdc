@@ -20,7 +20,7 @@ set_timing_derate -late -net_delay 1.05
 
 # Test pins
 # Shift mode selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

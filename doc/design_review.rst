@@ -3,7 +3,8 @@ DEMMIN-LZS design review
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it.
 Rows R1 to R14 are the faults recorded in the DEMMIN-LZS plan review, and rows R15 to R20 were found in a second reading
-of the plan. Each row gives the case that fails, its severity, the fix now in the design (``doc/spec.rst`` and
+of the plan. Row R21 came from the first synthesis with scan, where the flop counts of the two levels were known. Each
+row gives the case that fails, its severity, the fix now in the design (``doc/spec.rst`` and
 ``doc/interface.rst``) or the reason for none, and the test or run that covers it. A cover stays marked planned until
 its run has passed, and the table is updated as tests land.
 
@@ -157,3 +158,11 @@ its run has passed, and the table is updated as tests land.
        capture paths, including those between domains, could fail on good parts.
      - A capture SDC at each level, closed for setup and hold at both corners. This is planned for the second pass.
      - Sign-off timing in capture mode at both corners (planned, second pass).
+   * - R21
+     - minor
+     - At W = 192 the engine holds 3,729 flops and the top 2,507. With four engine chains of 932 and four top chains of
+       627, the longest chain is 49% longer than the shortest, and no stitching of the top can reach 10% while the
+       engine's chains are fixed at 932.
+     - The engine brings eight chains of 466 or 467 flops, and the top stitches its own flops in eight segments of 313
+       or 314, one in front of each engine chain. Every chip chain then holds about 780 flops.
+     - The flow's chain report and the scan shift simulation through all eight chains (planned with the routed chip).

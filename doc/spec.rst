@@ -287,7 +287,11 @@ Modes
      - 0
      - every flop on ``scan_clk`` at 25 MHz with its functional input selected
 
-The engine brings four chains of its own out through ports, and the top balances all eight within 10% of each other.
+The engine brings eight chains of its own out through ports, and the top places a segment of its own flops in
+front of each, so every chip chain runs from ``fin_data[i]`` through a top segment and engine chain ``i`` to
+``fout_data[i]``. At W = 192 the engine's 3,729 flops make chains of 466 or 467 and the top's 2,507 make segments of
+313 or 314, so the eight chains are within 1% of each other against the 10% allowed. Four engine chains would have
+been 932 flops long against 627 for the top's own, which no stitching can balance (review row R21).
 In test mode every asynchronous reset comes straight from the ``rst_n`` pad and the ring's soft resets have no effect,
 so a shifted pattern never resets a flop.
 

@@ -148,12 +148,13 @@ n + 3.
    * - Port
      - Dir
      - Meaning
-   * - ``core_clk``, ``rst_n``, ``test_mode``
+   * - ``core_clk``, ``rst_n``
      - in
-     - clock, ``core_rst_n``, test mode
-   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - clock, ``core_rst_n``
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, out
-     - the engine's four scan chains; ``scan_out`` is tied low in the RTL and stitched by the flow
+     - the engine's eight scan chains, each the tail of one chip chain; ``scan_out`` is tied low in the RTL and
+       stitched by the flow
    * - ``in_data[7:0]``, ``in_valid``, ``in_last``, ``in_ready``
      - in, in, in, out
      - payload bytes; ``in_last`` marks the frame's last byte; one byte per cycle at most

@@ -70,3 +70,16 @@ reason = "scan chains are stitched by the flow after global placement; the RTL t
 top = "lzs_engine_tb"
 files = ["tests/unit/engine/slot_model.sv", "tests/unit/engine/lzs_engine_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# Head table words
+# A head table entry is a valid bit (bit 15) and an 11-bit position. The SRAM word is 16 bits wide, so bits 14 to 11
+# are written as zero and never read, and the valid bit is always written as one (a clear writes zero from the top).
+[[allow]]
+what = "constant_output"
+names = ["head_wr_data[11]", "head_wr_data[12]", "head_wr_data[13]", "head_wr_data[14]", "head_wr_data[15]"]
+reason = "unused bits of the 16-bit head table word are written as zero, and the valid bit as one"
+
+[[allow]]
+what = "unread_input"
+names = ["head_rd_data[11]", "head_rd_data[12]", "head_rd_data[13]", "head_rd_data[14]"]
+reason = "unused bits of the 16-bit head table word"

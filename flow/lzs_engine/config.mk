@@ -44,4 +44,4 @@ export IO_PLACER_V = Metal4
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 
 # Engine scan
-export ENGINE_SCAN_CHAINS = 4
+export ENGINE_SCAN_CHAINS = 8

@@ -17,7 +17,6 @@ set target(pin_sides) {
   out_* bottom
   core_clk bottom
   rst_n bottom
-  test_mode bottom
   scan_* bottom
 }
 
@@ -25,7 +24,7 @@ set target(signal_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
 set target(grid_layers) {Metal1 TopMetal1}
 set target(supply_pin_layers) {TopMetal1}
 
-set target(scan_chains) 4
+set target(scan_chains) 8
 set target(scan_balance) 1
 set target(scan_in) scan_in
 set target(scan_out) scan_out

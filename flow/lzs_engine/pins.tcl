@@ -15,4 +15,4 @@ set_io_pin_constraint -group -order -pin_names [get_ports {out_*}] -region botto
 
 # The context manager, clocks, resets and scan muxes are south-west of the engine.
 set_io_pin_constraint -group -order -pin_names [get_ports {ctl_*}] -region left:[expr {0.05 * $height}]-[expr {0.50 * $height}]
-set_io_pin_constraint -pin_names [get_ports {core_clk rst_n test_mode scan_en scan_in* scan_out*}] -region bottom:[expr {0.05 * $width}]-[expr {0.35 * $width}]
+set_io_pin_constraint -pin_names [get_ports {core_clk rst_n scan_en scan_in* scan_out*}] -region bottom:[expr {0.05 * $width}]-[expr {0.35 * $width}]

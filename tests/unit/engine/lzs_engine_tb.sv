@@ -49,16 +49,15 @@ module lzs_engine_tb;
   logic        out_valid;
   logic        out_last;
   logic [2:0]  out_bytes;
-  logic [3:0]  scan_out;
+  logic [7:0]  scan_out;
   int          context_index = 0;
   int          collisions;
 
   `define ENGINE_PORTS \
     .core_clk(clk), \
     .rst_n(rst_n), \
-    .test_mode(1'b0), \
     .scan_en(1'b0), \
-    .scan_in(4'd0), \
+    .scan_in(8'd0), \
     .scan_out(scan_out), \
     .in_data(in_data), \
     .in_valid(in_valid), \

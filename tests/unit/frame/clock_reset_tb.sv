@@ -99,10 +99,8 @@ module clock_reset_tb;
 
   reg  [7:0] fin_data = 8'd0;
   reg  [7:0] fout_data_func = 8'd0;
-  reg  [3:0] engine_scan_out = 4'd0;
-  reg  [3:0] chain_scan_out = 4'd0;
-  wire [3:0] engine_scan_in;
-  wire [3:0] chain_scan_in;
+  reg  [7:0] engine_scan_out = 8'd0;
+  wire [7:0] engine_scan_in;
   wire [7:0] fout_data;
 
   scan_pins u_scan_pins (
@@ -110,9 +108,7 @@ module clock_reset_tb;
     .fin_data(fin_data),
     .fout_data_func(fout_data_func),
     .engine_scan_out(engine_scan_out),
-    .chain_scan_out(chain_scan_out),
     .engine_scan_in(engine_scan_in),
-    .chain_scan_in(chain_scan_in),
     .fout_data(fout_data)
   );
 
@@ -357,8 +353,7 @@ module clock_reset_tb;
     repeat (20) begin
       fin_data = $urandom_range(255);
       fout_data_func = $urandom_range(255);
-      engine_scan_out = $urandom_range(15);
-      chain_scan_out = $urandom_range(15);
+      engine_scan_out = $urandom_range(255);
       #1.0;
       if (fout_data !== fout_data_func) begin
         fail("fout_data not the functional byte");
@@ -392,13 +387,12 @@ module clock_reset_tb;
     repeat (20) begin
       fin_data = $urandom_range(255);
       fout_data_func = $urandom_range(255);
-      engine_scan_out = $urandom_range(15);
-      chain_scan_out = $urandom_range(15);
+      engine_scan_out = $urandom_range(255);
       #1.0;
-      if (fout_data !== {chain_scan_out, engine_scan_out}) begin
+      if (fout_data !== engine_scan_out) begin
         fail("fout_data not the chain outputs in test mode");
       end
-      if ((engine_scan_in !== fin_data[3:0]) || (chain_scan_in !== fin_data[7:4])) begin
+      if (engine_scan_in !== fin_data) begin
         fail("scan inputs not from fin_data");
       end
     end
