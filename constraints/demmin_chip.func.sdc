@@ -74,8 +74,9 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Engine scan inputs
-# fin_data[3:0] also feed the engine's scan inputs, which its abstract times against core_clk. Inside the
-# engine they reach only the scan muxes, and scan_en = 0 holds those on the functional data.
+# The last flop of each top scan segment feeds an engine scan input, which the engine's abstract times
+# against core_clk. Inside the engine that input reaches only a scan mux, and scan_en = 0 holds the mux on
+# its functional data, which the abstract cannot show.
 set_false_path -through [get_pins {u_core/u_engine/scan_in[*]}]
 
 # Crossings

@@ -28,8 +28,13 @@ STAGE_RESULTS_cts := 4_cts.odb
 STAGE_RESULTS_route := 5_route.odb
 STAGE_RESULTS_finish := 6_final.odb 6_final.gds
 
-FLOW_LIB_FILES = $(addprefix $(ROOT)/flow/lib/,settings.mk tracks.tcl fastroute.tcl wrappers.tcl hold_wrappers.tcl \
-	supply.tcl connect_supplies.tcl scan.tcl place_repair.tcl post_cts.tcl global_route.tcl)
+# Flow library files that each stage sources
+FLOW_LIB_floorplan = $(addprefix $(ROOT)/flow/lib/,settings.mk tracks.tcl fastroute.tcl wrappers.tcl hold_wrappers.tcl \
+	supply.tcl connect_supplies.tcl scan.tcl)
+FLOW_LIB_place = $(addprefix $(ROOT)/flow/lib/,settings.mk connect_supplies.tcl supply.tcl scan.tcl place_repair.tcl)
+FLOW_LIB_cts = $(addprefix $(ROOT)/flow/lib/,settings.mk connect_supplies.tcl supply.tcl post_cts.tcl clock_fanout.tcl)
+FLOW_LIB_route = $(addprefix $(ROOT)/flow/lib/,settings.mk fastroute.tcl global_route.tcl)
+FLOW_LIB_finish = $(ROOT)/flow/lib/settings.mk
 FLOW_TOOLS = $(shell { openroad -version; yosys -V; } 2>/dev/null)
 
 # Level template: $(1) target prefix, $(2) variable prefix, $(3) work folder, $(4) design name
@@ -77,11 +82,11 @@ ENGINE_ORFS_ARGS = $(if $(WINDOW_BYTES),WINDOW_BYTES=$(WINDOW_BYTES))
 
 ENGINE_INPUTS_synth = $(ENGINE_RTL) $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/flow.sdc \
 	$(ROOT)/constraints/lzs_engine.func.sdc $(ROOT)/flow/lib/settings.mk
-ENGINE_INPUTS_floorplan = $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_FLOW)/pdn.tcl $(FLOW_LIB_FILES)
-ENGINE_INPUTS_place = $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/pins.tcl $(ENGINE_FLOW)/scan_stitch.tcl $(FLOW_LIB_FILES)
-ENGINE_INPUTS_cts = $(ENGINE_FLOW)/config.mk $(ROOT)/constraints/lzs_engine.func.sdc $(FLOW_LIB_FILES)
-ENGINE_INPUTS_route = $(ENGINE_FLOW)/config.mk $(FLOW_LIB_FILES)
-ENGINE_INPUTS_finish = $(ENGINE_FLOW)/config.mk $(FLOW_LIB_FILES)
+ENGINE_INPUTS_floorplan = $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_FLOW)/pdn.tcl $(FLOW_LIB_floorplan)
+ENGINE_INPUTS_place = $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/pins.tcl $(ENGINE_FLOW)/scan_stitch.tcl $(FLOW_LIB_place)
+ENGINE_INPUTS_cts = $(ENGINE_FLOW)/config.mk $(ROOT)/constraints/lzs_engine.func.sdc $(FLOW_LIB_cts)
+ENGINE_INPUTS_route = $(ENGINE_FLOW)/config.mk $(FLOW_LIB_route)
+ENGINE_INPUTS_finish = $(ENGINE_FLOW)/config.mk $(FLOW_LIB_finish)
 
 ENGINE_CONFIG := $(ENGINE_FLOW)/config.mk
 $(eval $(call flow_level,engine,ENGINE,$(BUILD)/lzs_engine,lzs_engine))
@@ -92,13 +97,17 @@ CHIP_FLOW_FILES = $(sort $(wildcard $(CHIP_FLOW)/*))
 CHIP_RTL = $(sort $(wildcard $(ROOT)/rtl/chip/*.v $(ROOT)/rtl/core/*.v $(ROOT)/rtl/lib/*.v))
 CHIP_ORFS_ARGS =
 
-CHIP_INPUTS_synth = $(CHIP_RTL) $(CHIP_FLOW_FILES) $(sort $(wildcard $(ROOT)/constraints/demmin_chip.*.sdc)) \
-	$(ROOT)/flow/lib/settings.mk
-CHIP_INPUTS_floorplan = $(CHIP_FLOW_FILES) $(FLOW_LIB_FILES) $(wildcard $(ENGINE_RESULTS)/lzs_engine.lef)
-CHIP_INPUTS_place = $(CHIP_FLOW_FILES) $(FLOW_LIB_FILES)
-CHIP_INPUTS_cts = $(CHIP_FLOW_FILES) $(sort $(wildcard $(ROOT)/constraints/demmin_chip.*.sdc)) $(FLOW_LIB_FILES)
-CHIP_INPUTS_route = $(CHIP_FLOW_FILES) $(FLOW_LIB_FILES)
-CHIP_INPUTS_finish = $(CHIP_FLOW_FILES) $(FLOW_LIB_FILES) $(wildcard $(ENGINE_RESULTS)/6_final.gds)
+CHIP_INPUTS_synth = $(CHIP_RTL) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/flow.sdc \
+	$(sort $(wildcard $(ROOT)/constraints/demmin_chip.*.sdc)) $(ROOT)/flow/lib/settings.mk \
+	$(sort $(wildcard $(ENGINE_RESULTS)/lzs_engine_*.lib))
+CHIP_INPUTS_floorplan = $(addprefix $(CHIP_FLOW)/,config.mk protect.tcl pads.tcl macros.tcl rows.tcl pdn.tcl \
+	scan_swap.tcl) $(FLOW_LIB_floorplan) $(wildcard $(ENGINE_RESULTS)/lzs_engine.lef)
+CHIP_INPUTS_place = $(addprefix $(CHIP_FLOW)/,config.mk global_place_post.tcl pad_flops.tcl scan_stitch.tcl) \
+	$(FLOW_LIB_place)
+CHIP_INPUTS_cts = $(addprefix $(CHIP_FLOW)/,config.mk flow.sdc cts_pre.tcl cts_post.tcl) \
+	$(sort $(wildcard $(ROOT)/constraints/demmin_chip.*.sdc)) $(FLOW_LIB_cts)
+CHIP_INPUTS_route = $(addprefix $(CHIP_FLOW)/,config.mk global_route.tcl) $(FLOW_LIB_route)
+CHIP_INPUTS_finish = $(CHIP_FLOW)/config.mk $(FLOW_LIB_finish) $(wildcard $(ENGINE_RESULTS)/6_final.gds)
 
 CHIP_CONFIG := $(CHIP_FLOW)/config.mk
 $(eval $(call flow_level,chip,CHIP,$(BUILD)/demmin_chip,demmin_chip))
@@ -151,11 +160,11 @@ engine-check-floorplan: engine-place
 	  { grep -E '^(check|PASS|FAIL)' $(ENGINE_CHECKS)/floorplan.log; tail -3 $(ENGINE_CHECKS)/floorplan.log; exit 1; }
 	@grep -E '^(check|PASS|FAIL)' $(ENGINE_CHECKS)/floorplan.log
 
-# The check must reject a floorplan held to a wrong target: here the engine is asked for 5 scan chains.
+# The check must reject a floorplan held to a wrong target: here the engine is asked for 9 scan chains.
 engine-check-floorplan-fails: engine-place
 	@mkdir -p $(ENGINE_CHECKS)
 	@cd $(ROOT) && if CHECK_ODB=$(ENGINE_PLACED) CHECK_CONFIG=$(ENGINE_FLOW)/floorplan_targets.tcl \
-	  CHECK_SETTINGS="$(ENGINE_SETTINGS)" CHECK_SCAN_CHAINS=5 $(CHECK_FLOORPLAN) > $(ENGINE_CHECKS)/floorplan_wrong.log 2>&1; then \
+	  CHECK_SETTINGS="$(ENGINE_SETTINGS)" CHECK_SCAN_CHAINS=9 $(CHECK_FLOORPLAN) > $(ENGINE_CHECKS)/floorplan_wrong.log 2>&1; then \
 	  echo "check_floorplan passed a wrong target"; exit 1; \
 	else grep -E '^FAIL' $(ENGINE_CHECKS)/floorplan_wrong.log; echo "check_floorplan rejected the wrong target, as it must"; fi
 
@@ -163,3 +172,22 @@ ci-flow: engine-place engine-checks engine-check-floorplan engine-check-floorpla
 	@if [ -f $(ROOT)/signoff/lzs_engine.toml ]; then \
 	  cd $(ROOT) && signoff run signoff/lzs_engine.toml --early $(ENGINE_PLACED) --out $(BUILD)/lzs_engine/signoff_early; \
 	else echo "signoff/lzs_engine.toml not present, early sign-off skipped"; fi
+
+# Chip outline at RTL freeze, from the synthesized netlists of both levels
+# The pad-limited die: 25 pads of 80 um on the north and east sides, with 2 um beside each of their
+# five supply-pad joints (10 um), is 2,010 um of pad row, and each end adds a 180 um corner and the
+# 140 um of bond pad and seal ring, 2,650 um in all. A pad is 320 um deep with its bond pad and seal
+# ring, and the core ring (two 15 um lines 5 um apart, 2 um off the core) with 5 um to the pads takes
+# 42.32 um more.
+OUTLINE := openroad -exit -no_init -threads 1 $(ROOT)/scripts/outline/outline.tcl
+OUTLINE_SETTINGS := OUTLINE_TARGET=0.52 OUTLINE_GRID_UM=30.24 OUTLINE_PAD_DIE_UM=2650 OUTLINE_PAD_DEPTH_UM=320 \
+	OUTLINE_CLEARANCE_UM=42.32
+
+.PHONY: outline
+outline: engine-synth chip-synth
+	@engine_cells=$$(OUTLINE_ODB=$(ENGINE_RESULTS)/1_synth.odb $(OUTLINE) 2>&1 | \
+	  sed -n 's/^lzs_engine: standard cells \([0-9]*\) um2.*/\1/p'); \
+	[ -n "$$engine_cells" ] || { echo "FAIL outline: no engine cell area"; exit 1; }; \
+	OUTLINE_ODB=$(CHIP_RESULTS)/1_synth.odb OUTLINE_ENGINE_CELLS_UM2=$$engine_cells $(OUTLINE_SETTINGS) \
+	  $(OUTLINE) 2>&1 | grep -vE '^(\[INFO|OpenROAD|Features|This program|Components)' | tee $(CHIP_REPORTS)/outline.txt
+	@grep -q '^PASS outline' $(CHIP_REPORTS)/outline.txt

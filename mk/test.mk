@@ -9,12 +9,12 @@ test: test-units test-signoff ci-flow test-chip-early
 
 test-units: model-test ctx-unit frame-unit engine-unit
 
-# Both levels side by side: the lock, the design description, the bench and its mutants
+# Both levels side by side: the lock, the design description, the bench, its mutants and coverage
 test-signoff:
 	@mkdir -p $(SIGNOFF_CI)
-	@signoff run signoff/lzs_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/lzs_engine \
+	@signoff run signoff/lzs_engine.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/lzs_engine \
 	  > $(SIGNOFF_CI)/lzs_engine.log 2>&1 & engine=$$!; \
-	signoff run signoff/demmin_chip.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/demmin_chip \
+	signoff run signoff/demmin_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/demmin_chip \
 	  > $(SIGNOFF_CI)/demmin_chip.log 2>&1 & chip=$$!; \
 	status=0; wait $$engine || status=1; wait $$chip || status=1; \
 	cat $(SIGNOFF_CI)/lzs_engine.log $(SIGNOFF_CI)/demmin_chip.log; exit $$status

@@ -32,6 +32,10 @@ sdc = ["constraints/demmin_chip.func.sdc"]
 name = "shift"
 sdc = ["constraints/demmin_chip.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/demmin_chip.capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -51,10 +55,18 @@ lib = { slow = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/lzs_engine_s
 hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
-reason = "scan chains 4 to 7 are stitched by the flow after global placement"
+reason = "the top's scan segments are stitched by the flow after global placement, one in front of each engine chain"
 
 # The board's 10 pF lies beyond the output pads' Liberty capacitance limit (about 2.2 pF), but inside the
 # range of their delay tables, which is what the pad is held to.
 [[timing.macro_pin]]
 name = ["u_pad_mem_addr_*/pad", "u_pad_mem_dq_*/pad", "u_pad_mem_ce_n/pad", "u_pad_mem_we_n/pad", "u_pad_mem_oe_n/pad", "u_pad_mem_clk/pad", "u_pad_fout_*/pad", "u_pad_fin_ready/pad", "u_pad_ring_out/pad"]
 reason = "board load of 10 pF on the 16 mA output pads, within their delay tables"
+
+# Scan lockup latches
+# The flow puts a latch (sg13g2_dllrq_1, reset tied off) where a scan chain passes from one clock domain's
+# tree to another's, so that the shifted bit holds past the next domain's edge.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock domains, transparent while the launching clock is low"

@@ -1,6 +1,6 @@
 # demmin_chip: ORFS settings of the chip top
 
-CHIP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export CHIP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(CHIP_FLOW)/../lib/settings.mk
 CHIP_ROOT := $(PROJECT_ROOT)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -54,11 +54,12 @@ export FOOTPRINT_TCL = $(CHIP_FLOW)/pads.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(CHIP_FLOW)/rows.tcl
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_swap.tcl
 
 # Channels between SRAMs carry the pad nets, 60 um wide
 export CHIP_MACRO_CHANNEL_UM ?= 60
 export CHIP_MACRO_HALO_UM ?= 10
-export CHIP_ENGINE_OFFSET_UM ?= 20
+export CHIP_ENGINE_EAST_UM ?= 250
 export MACRO_PLACE_HALO = $(CHIP_MACRO_HALO_UM) $(CHIP_MACRO_HALO_UM)
 
 # Pads are the ports, so nothing may be inserted between a port and its pad
@@ -66,8 +67,18 @@ export DONT_BUFFER_PORTS = 1
 
 # Placement
 export PLACE_DENSITY ?= 0.60
-export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/pad_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
+
+# Clock tree
+# The core_clk register tree spans 1.9 mm from its pad, so the trunk buffers stand 300 um apart: at the
+# stock 100 um a branch strings 15 buffers and the far pad flops reach 3.45 ns of the 3.5 ns allowed.
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(CHIP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(CHIP_FLOW)/cts_post.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
 
 # Reports
 export SKIP_REPORT_METRICS ?= 1

@@ -14,3 +14,17 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 } else {
   unset_clock_latency -source [get_clocks mem_clk]
 }
+
+# Scan hops between domains
+# With scan_en free the flow also sees the chain hops from one domain into another, through a lockup
+# latch, and from fin_data into the first flop of each chain. They exist in shift mode alone, where every
+# flop runs on scan_clk and the shift SDC times them, so the functional crossing bounds do not apply here.
+# Both sets are empty until the chains are stitched after global placement.
+set scan_inputs [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_inputs] > 0} {
+  set_false_path -from [get_ports {fin_data[*]}] -to $scan_inputs
+}
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_false_path -through $lockup_outputs
+}

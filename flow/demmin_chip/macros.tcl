@@ -116,13 +116,22 @@ if {$in_y < $core_bottom + [height_of $macro(directory)] + $channel} {
   error "input buffer overlaps the directory's channel"
 }
 
-# Engine: its west edge just east of the centre, its height centred, and at least one channel from
-# the east strip
+# Engine: its height centred, and a routing channel between it and the east strip
+# The engine's east edge carries the slot pins of bank 1's head table and bank 2, and the east memory pads
+# and the bank logic share that side too. With only one 60 um channel there, global routing overflowed by
+# about 2,500 tracks along the engine's east edge, so the engine keeps CHIP_ENGINE_EAST_UM from the strip.
+# Its centre stays east of the core's.
 set engine_width [width_of $macro(engine)]
 set engine_height [height_of $macro(engine)]
-set engine_x [expr {min($center_x + $::env(CHIP_ENGINE_OFFSET_UM), $east_left - $channel - $engine_width)}]
+set engine_x [expr {$east_left - $::env(CHIP_ENGINE_EAST_UM) - $engine_width}]
 set engine_y [expr {$center_y - $engine_height / 2.0}]
 place_at $macro(engine) R0 $engine_x $engine_y
+if {$engine_x + $engine_width / 2.0 < $center_x} {
+  error "engine centre west of the core's centre"
+}
+if {$engine_x < $core_left + [height_of $macro(in_buffer)] + $channel} {
+  error "engine reaches into the west strip's channel"
+}
 if {$engine_y + $engine_height > $north_bottom - $channel} {
   error "engine reaches into the north strip's channel"
 }

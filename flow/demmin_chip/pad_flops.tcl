@@ -79,10 +79,11 @@ foreach pad [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    # the flop, or a flop and the inverter that a set flop is mapped with
+    # the flop, with the inverter that a set flop is mapped with or the delay cells of a data enable
     set movers {}
     set driver [net_driver $net]
-    if {$driver ne "" && ![[$driver getMaster] isSequential] && [llength [input_nets $driver]] == 1} {
+    for {set hops 0} {$hops < 3 && $driver ne "" && ![[$driver getMaster] isSequential] && \
+         [llength [input_nets $driver]] == 1} {incr hops} {
       lappend movers $driver
       set driver [net_driver [lindex [input_nets $driver] 0]]
     }

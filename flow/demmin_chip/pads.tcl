@@ -86,7 +86,8 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 
+# Each bond pad carries its port's one pin. A second pin on the pad cell, as place_io_terminals would add,
+# stops the router's pin access (DRT-0302).
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
-place_io_terminals u_pad_*/pad
 
 remove_io_rows

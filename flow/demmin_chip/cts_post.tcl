@@ -1,0 +1,61 @@
+# demmin_chip after the clock tree
+
+set block [ord::get_db_block]
+set held 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core/u_clock_reset/.*/u_cell$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held clock wrapper cells held again"
+
+# Engine clock
+# The tree builder hangs the engine's clock pin on the macro tree, which it balances over all nine SRAMs
+# and reaches the engine at about 2.3 ns, so with the engine's own 1.6 ns of tree its flops would see
+# about 4 ns from the pad. The pin gets its own buf_16 beside the pad instead.
+set engine [$block findInst u_core/u_engine]
+set engine_clock [$engine findITerm core_clk]
+set pad [$block findInst u_pad_core_clk]
+set root_net [[$pad findITerm p2c] getNet]
+set tree_net [$engine_clock getNet]
+
+$engine_clock disconnect
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] engine_clock_buffer]
+set engine_net [odb::dbNet_create $block engine_clock]
+$engine_net setSigType CLOCK
+[$buffer findITerm A] connect $root_net
+[$buffer findITerm X] connect $engine_net
+$engine_clock connect $engine_net
+set pin [[$pad findITerm p2c] getBBox]
+$buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 5.0]}]
+$buffer setPlacementStatus PLACED
+
+# Tree buffers that drove the engine alone are left without a load.
+proc drop_idle_clock_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL" || [$driver isDoNotTouch] ||
+        ![string match clkbuf* [$driver getName]]} {
+      return
+    }
+    set upstream [[$driver findITerm A] getNet]
+    puts "cts: [$driver getName] left without a load, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+drop_idle_clock_buffers $tree_net
+
+global_connect
+
+source $::env(FLOW_LIB)/post_cts.tcl

@@ -1,0 +1,57 @@
+# Full sign-off: both levels from a clean checkout to GDS, the sign-off command, our own checks and
+# the hand-off views. Every step runs even when an earlier one failed, and the target fails at the end
+# if any did, so one run lists all the open work.
+
+SIGNOFF_OUT := $(BUILD)/signoff
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_STATUS := $(SIGNOFF_OUT)/status.txt
+
+# Our own checks, each a make target of mk/own_*.mk or mk/gds.mk, and each one's run on a broken input,
+# which must fail
+OWN_CHECKS := scan-shift-engine scan-shift-chip reset-x slot-latency flat-timing insertion-delay \
+	tm2-spacing utilization chip-density
+OWN_CHECKS_FAIL := scan-shift-engine-fails scan-shift-chip-fails reset-x-fails slot-latency-fails \
+	flat-timing-fails insertion-delay-fails tm2-spacing-fails utilization-fails
+
+.PHONY: signoff signoff-engine signoff-chip own-checks own-checks-fails handoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@: > $(SIGNOFF_STATUS)
+	@for step in signoff-engine signoff-chip $(OWN_CHECKS) $(OWN_CHECKS_FAIL) handoff; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_STATUS); \
+	  else echo "FAIL $$step" >> $(SIGNOFF_STATUS); fi; done
+	@cat $(SIGNOFF_STATUS)
+	@! grep -q '^FAIL' $(SIGNOFF_STATUS)
+
+# The engine first: the top's check of its levels reads the engine's report under build/signoff.
+signoff-engine: engine-views
+	signoff run signoff/lzs_engine.toml
+
+signoff-chip: chip-finish chip-sealed-gds
+	signoff run signoff/demmin_chip.toml
+
+own-checks: $(OWN_CHECKS)
+
+own-checks-fails: $(OWN_CHECKS_FAIL)
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
+CHIP_VIEW_RESULTS = $(BUILD)/demmin_chip/results/ihp-sg13g2/demmin_chip/base
+
+handoff: engine-views chip-finish chip-sealed-gds
+	@mkdir -p $(HANDOFF)/lzs_engine $(HANDOFF)/demmin_chip
+	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/lzs_engine/lzs_engine.gds
+	cp $(ENGINE_RESULTS)/lzs_engine.lef $(ENGINE_RESULTS)/lzs_engine_*.lib $(HANDOFF)/lzs_engine/
+	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/lzs_engine/lzs_engine.v
+	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/lzs_engine/lzs_engine.spef
+	cp $(ROOT)/constraints/lzs_engine.*.sdc $(HANDOFF)/lzs_engine/
+	cp $(CHIP_VIEW_RESULTS)/6_final_sealed.gds $(HANDOFF)/demmin_chip/demmin_chip.gds
+	cp $(CHIP_VIEW_RESULTS)/6_final.v $(HANDOFF)/demmin_chip/demmin_chip.v
+	cp $(CHIP_VIEW_RESULTS)/6_final.spef $(HANDOFF)/demmin_chip/demmin_chip.spef
+	cp $(ROOT)/constraints/demmin_chip.*.sdc $(HANDOFF)/demmin_chip/
+	@for corner in fast typ slow; do \
+	  cd $(ROOT) && VIEW_CORNER=$$corner VIEW_RESULTS=$(CHIP_VIEW_RESULTS) VIEW_OUT=$(HANDOFF)/demmin_chip \
+	  ENGINE_VIEWS=$(ENGINE_RESULTS) PROJECT_ROOT=$(ROOT) \
+	  openroad -exit -no_init -threads 2 $(CHIP_FLOW)/views.tcl > $(HANDOFF)/demmin_chip/views_$$corner.log 2>&1 || \
+	  { tail -20 $(HANDOFF)/demmin_chip/views_$$corner.log; exit 1; }; done
+	@ls -l $(HANDOFF)/lzs_engine $(HANDOFF)/demmin_chip
