@@ -211,6 +211,8 @@ class chip_runs extends bench_helpers;
     if (board.longest_output < 1790)
       fail($sformatf("longest output frame %0d bytes, a random 1,600-byte frame gives over 1,790",
                      board.longest_output));
+
+    far_repeats(30, 20);
   endtask
 
   // Sequence numbers, history wrap and far offsets on one DLCI: 257 frames check every sequence
@@ -290,6 +292,141 @@ class chip_runs extends bench_helpers;
       wait_idle();
       expect_repeat(item, window - 1 - fills[n], fills[n], window - 1);
     end
+  endtask
+
+  // Head table of a DLCI as its last drain left it in the context memory: the positions held
+  // by valid entries
+  function void head_positions(int dlci, ref bit held[2048]);
+    int address;
+    logic [15:0] entry;
+    foreach (held[i])
+      held[i] = 0;
+    for (int h = 0; h < 512; h++) begin
+      address = dlci * 2048 + 1024 + h;
+      if (memory.memory.exists(address)) begin
+        entry = memory.memory[address];
+        if (entry[15])
+          held[entry[10:0]] = 1;
+      end
+    end
+  endfunction
+
+  task wait_drained(int dlci, int writes_before);
+    realtime start = $realtime;
+    while (memory.writes_of[dlci] - writes_before < 1536
+           || $realtime - memory.last_write_of[dlci] < 3000.0) begin
+      #1000.0;
+      if ($realtime - start > 200000.0) begin
+        fail($sformatf("DLCI %0d was not written back (%0d words)", dlci,
+                       memory.writes_of[dlci] - writes_before));
+        return;
+      end
+    end
+  endtask
+
+  // Far repeats that must each compress to one match. Sixteen patterns of distinct bytes lie
+  // in 2,040 bytes of one filler byte after an ENABLE, and each comes again as a frame of its
+  // own, 200 to 2,047 bytes later, with its first byte at every lane. Nothing in front of the
+  // repeat can hold the read port, so the lookup of its first position finds the pattern
+  // whenever its head entry is still there, and the match must run to the end of the frame:
+  // 2 + 11 bits, the length code and the end marker.
+  //
+  // Only the hash function decides which strings share a head entry, so the head table is read
+  // from the context memory after a drain. A pattern counts if its first position is still
+  // held there. The patterns come again from the newest to the oldest: a string of an earlier
+  // repeat lay after the pattern in the history, so had it shared the pattern's entry, that
+  // entry would already have been lost before the drain.
+  task far_repeats(int dlci, int other);
+    int distances[16] = '{200, 238, 300, 380, 480, 598, 740, 900,
+                          1078, 1280, 1480, 1680, 1860, 1978, 2008, 2047};
+    int lengths[16] = '{12, 13, 14, 15, 16, 17, 18, 19, 20, 9, 10, 11, 12, 13, 14, 15};
+    int total = 2040;
+    byte unsigned values[$];
+    byte unsigned filler;
+    byte_queue patterns[16];
+    byte_queue layout;
+    int origins[16];
+    bit counts[16];
+    bit held[2048];
+    frame_item items[16];
+    lzs_stats tokens;
+    int position;
+    int writes;
+    int counted;
+    int enables[$];
+
+    // every byte value once, in random order
+    for (int i = 0; i < 256; i++)
+      values.push_back(byte'(i));
+    for (int i = 255; i > 0; i--) begin
+      int j = random_range(0, i);
+      byte unsigned swap = values[i];
+      values[i] = values[j];
+      values[j] = swap;
+    end
+    filler = values.pop_front();
+
+    layout = repeat_byte(filler, total);
+    position = total;
+    foreach (patterns[p]) begin
+      origins[p] = position - distances[p];
+      if (p > 0 && origins[p] + lengths[p] >= origins[p - 1])
+        fail($sformatf("far repeat layout: pattern %0d does not lie before pattern %0d", p, p - 1));
+      repeat (lengths[p])
+        patterns[p].push_back(values.pop_front());
+      foreach (patterns[p][j])
+        layout[origins[p] + j] = patterns[p][j];
+      position += lengths[p];
+    end
+
+    enables.push_back(dlci);
+    enable_all(enables);
+    send_frame(dlci, slice_bytes(layout, 0, total / 2));
+    send_frame(dlci, slice_bytes(layout, total / 2, total / 2));
+    writes = memory.writes_of[dlci];
+    send_frame(other, text_payload(100));
+    wait_idle();
+    wait_drained(dlci, writes);
+
+    head_positions(dlci, held);
+    counted = 0;
+    foreach (patterns[p]) begin
+      counts[p] = held[origins[p]];
+      counted += counts[p];
+    end
+    if (counted < 8)
+      fail($sformatf("far repeats: only %0d of 16 patterns keep their head entries", counted));
+
+    foreach (patterns[p])
+      items[p] = send_tracked(dlci, patterns[p]);
+    wait_idle();
+
+    foreach (patterns[p]) begin
+      if (!counts[p])
+        continue;
+      if (!board.frame_tokens.exists(items[p].id)) begin
+        fail($sformatf("far repeat %0d bytes back: no compressed frame decoded", distances[p]));
+        continue;
+      end
+      tokens = board.frame_tokens[items[p].id];
+      if (tokens.token_first.size() != 1 || tokens.token_offset[0] != distances[p]
+          || tokens.token_length[0] != lengths[p])
+        fail($sformatf("far repeat of %0d bytes, %0d back from lane %0d: %0d tokens, the first of offset %0d and length %0d",
+                       lengths[p], distances[p], origins[p] % 4, tokens.token_first.size(),
+                       tokens.token_offset[0], tokens.token_length[0]));
+    end
+    $display("far repeats: %0d of 16 patterns checked", counted);
+
+    // After a reset request the slot still holds the old history and the head entries of the
+    // filler in front of each pattern. Those lookups now point beyond the fill, and no match
+    // may reach the bytes from before the reset.
+    ring_command(OP_RESET_REQ, dlci);
+    ring_command(OP_NOP, 0);
+    layout.delete();
+    foreach (patterns[p])
+      layout = join_bytes(layout, join_bytes(repeat_byte(filler, 2), patterns[p]));
+    send_frame(dlci, layout);
+    wait_idle();
   endtask
 
   // Commands that only read or do nothing, loaded while frames of one DLCI go in and out,

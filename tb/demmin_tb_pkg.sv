@@ -579,6 +579,13 @@ package demmin_tb_pkg;
       return verdict;
     end
 
+    // No token costs more than 9 bits a byte, so no frame is longer than its payload in literals.
+    if (received.data.size() > 6 + (9 * (sent.data.size() - 2) + 9 + 7) / 8) begin
+      verdict.reason = $sformatf("%0d bytes, more than the %0d of literals alone", received.data.size(),
+                                 6 + (9 * (sent.data.size() - 2) + 9 + 7) / 8);
+      return verdict;
+    end
+
     verdict.acknowledged = received.data[4][6];
     sequence_number = received.data[5];
     must = model.reset_must || (model.reset_due && sent.first_time > model.reset_due_after);
