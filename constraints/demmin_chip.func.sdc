@@ -73,12 +73,6 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Engine scan inputs
-# The last flop of each top scan segment feeds an engine scan input, which the engine's abstract times
-# against core_clk. Inside the engine that input reaches only a scan mux, and scan_en = 0 holds the mux on
-# its functional data, which the abstract cannot show.
-set_false_path -through [get_pins {u_core/u_engine/scan_in[*]}]
-
 # Crossings
 # The four pad clocks are asynchronous. Every path between two of them ends at a synchronizer or at a
 # register that loads a word held still by a handshake (buffer pointers, descriptors, ring command and

@@ -4,7 +4,7 @@
 # again only when that hash changes. File dates play no part, so touched sources cost no rerun.
 
 FLOW_THREADS := 8
-FLOW_STAGES := synth floorplan place cts route finish
+FLOW_STAGES := synth floorplan place cts route eco finish
 SHA := sha256sum
 
 ORFS_STEPS_synth := do-yosys-canonicalize do-yosys do-1_synth
@@ -14,11 +14,17 @@ ORFS_STEPS_cts := do-cts
 ORFS_STEPS_route := do-route
 ORFS_STEPS_finish := do-finish do-gds
 
+# The ECO stage starts from the router's result (5_3_fillcell.odb) and writes 5_route.odb. The engine
+# needs none and only takes the router's copy again.
+ENGINE_STEPS_eco := do-5_route
+CHIP_STEPS_eco = run RUN_SCRIPT=$(CHIP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 PREVIOUS_floorplan := synth
 PREVIOUS_place := floorplan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
-PREVIOUS_finish := route
+PREVIOUS_eco := route
+PREVIOUS_finish := eco
 
 # Results that stand for each stage downstream
 STAGE_RESULTS_synth := 1_2_yosys.v 1_synth.sdc
@@ -26,6 +32,7 @@ STAGE_RESULTS_floorplan := 2_floorplan.odb
 STAGE_RESULTS_place := 3_place.odb
 STAGE_RESULTS_cts := 4_cts.odb
 STAGE_RESULTS_route := 5_route.odb
+STAGE_RESULTS_eco := 5_route.odb
 STAGE_RESULTS_finish := 6_final.odb 6_final.gds
 
 # Flow library files that each stage sources
@@ -65,7 +72,7 @@ $$($(2)_STAMPS)/$(3).hash: $(if $(PREVIOUS_$(3)),$$($(2)_STAMPS)/$(PREVIOUS_$(3)
 $$($(2)_STAMPS)/$(3).done: $$($(2)_STAMPS)/$(3).hash
 	@echo "$(1)-$(3): running"
 	@start=$$$$(date +%s); \
-	$$($(2)_ORFS) $(ORFS_STEPS_$(3)) > $$($(2)_STAMPS)/$(3).log 2>&1 || \
+	$$($(2)_ORFS) $$(or $$($(2)_STEPS_$(3)),$(ORFS_STEPS_$(3))) > $$($(2)_STAMPS)/$(3).log 2>&1 || \
 	  { tail -40 $$($(2)_STAMPS)/$(3).log; echo "$(1)-$(3): failed, see $$($(2)_STAMPS)/$(3).log"; exit 1; }; \
 	echo "$(1)-$(3): done in $$$$(( $$$$(date +%s) - start )) s"
 	@cd $$($(2)_RESULTS) && $$(SHA) $(STAGE_RESULTS_$(3)) > $$($(2)_STAMPS)/$(3).results
@@ -86,6 +93,7 @@ ENGINE_INPUTS_floorplan = $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/floorplan.tcl 
 ENGINE_INPUTS_place = $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/pins.tcl $(ENGINE_FLOW)/scan_stitch.tcl $(FLOW_LIB_place)
 ENGINE_INPUTS_cts = $(ENGINE_FLOW)/config.mk $(ROOT)/constraints/lzs_engine.func.sdc $(FLOW_LIB_cts)
 ENGINE_INPUTS_route = $(ENGINE_FLOW)/config.mk $(FLOW_LIB_route)
+ENGINE_INPUTS_eco = $(ENGINE_FLOW)/config.mk
 ENGINE_INPUTS_finish = $(ENGINE_FLOW)/config.mk $(FLOW_LIB_finish)
 
 ENGINE_CONFIG := $(ENGINE_FLOW)/config.mk
@@ -107,6 +115,7 @@ CHIP_INPUTS_place = $(addprefix $(CHIP_FLOW)/,config.mk global_place_post.tcl pa
 CHIP_INPUTS_cts = $(addprefix $(CHIP_FLOW)/,config.mk flow.sdc cts_pre.tcl cts_post.tcl) \
 	$(sort $(wildcard $(ROOT)/constraints/demmin_chip.*.sdc)) $(FLOW_LIB_cts)
 CHIP_INPUTS_route = $(addprefix $(CHIP_FLOW)/,config.mk global_route.tcl) $(FLOW_LIB_route)
+CHIP_INPUTS_eco = $(addprefix $(CHIP_FLOW)/,config.mk eco.tcl) $(ROOT)/flow/lib/settings.mk
 CHIP_INPUTS_finish = $(CHIP_FLOW)/config.mk $(FLOW_LIB_finish) $(wildcard $(ENGINE_RESULTS)/6_final.gds)
 
 CHIP_CONFIG := $(CHIP_FLOW)/config.mk
@@ -191,3 +200,15 @@ outline: engine-synth chip-synth
 	OUTLINE_ODB=$(CHIP_RESULTS)/1_synth.odb OUTLINE_ENGINE_CELLS_UM2=$$engine_cells $(OUTLINE_SETTINGS) \
 	  $(OUTLINE) 2>&1 | grep -vE '^(\[INFO|OpenROAD|Features|This program|Components)' | tee $(CHIP_REPORTS)/outline.txt
 	@grep -q '^PASS outline' $(CHIP_REPORTS)/outline.txt
+
+# Layout picture of the routed top for the README (runs/layout.png), drawn by flow/demmin_chip/floorplan_image.py
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+.PHONY: chip-picture
+chip-picture: chip-finish
+	cd $(ROOT) && $(PYTHON_EXE) flow/demmin_chip/floorplan_image.py $(CHIP_RESULTS)/6_final.odb runs/layout.png --size 700 \
+	  --lef $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
+	  $(PLATFORM_LEF)/bondpad_70x70.lef $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  $(SRAM_LEF)/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+	  $(ENGINE_RESULTS)/lzs_engine.lef

@@ -3,10 +3,14 @@ include = "signoff/demmin_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# The delivered GDS has the seal ring and fill; -D gds=6_final.gds judges the flow's own GDS
+[vars]
+gds = "6_final_sealed.gds"
+
 [files]
 synth = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/1_2_yosys.v"
 odb = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/6_final.odb"
-gds = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/6_final.gds"
+gds = "build/demmin_chip/results/ihp-sg13g2/demmin_chip/base/$gds"
 
 # kit corners, with the I/O cells' Liberty for the pad ring
 [[corner]]
@@ -32,10 +36,6 @@ sdc = ["constraints/demmin_chip.func.sdc"]
 name = "shift"
 sdc = ["constraints/demmin_chip.shift.sdc"]
 
-[[mode]]
-name = "capture"
-sdc = ["constraints/demmin_chip.capture.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -53,7 +53,7 @@ lib = { slow = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/lzs_engine_s
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = []
+ports = ["u_core.u_engine/scan_in*"]
 stage = "layout"
 reason = "the top's scan segments are stitched by the flow after global placement, one in front of each engine chain"
 
@@ -70,3 +70,53 @@ reason = "board load of 10 pF on the 16 mA output pads, within their delay table
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between clock domains, transparent while the launching clock is low"
+
+# Clock-domain crossings
+# The four pad clocks are asynchronous. Single bits cross into a two-flop synchronizer (sync_bit); words cross
+# held still by the sender while a toggle handshake moves their request and acknowledge (the interface
+# document, section on clock domains, and the specification's crossing table).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.fb_acknowledge", "u_core.u_clock_reset.fb_request", "u_core.u_clock_reset.frame_acknowledge", "u_core.u_clock_reset.frame_request", "u_core.u_context_manager.cm_ready", "u_core.u_in_buffer.u_read_xfer.acknowledge", "u_core.u_in_buffer.u_read_xfer.request", "u_core.u_in_buffer.u_write_xfer.acknowledge", "u_core.u_in_buffer.u_write_xfer.request", "u_core.u_mem_rd_fifo.write_gray", "u_core.u_mem_rd_fifo.write_ptr[2]", "u_core.u_out_buffer.u_read_xfer.acknowledge", "u_core.u_out_buffer.u_read_xfer.request", "u_core.u_out_buffer.u_write_xfer.acknowledge", "u_core.u_out_buffer.u_write_xfer.request", "u_core.u_ring_if.command_toggle", "u_core.u_ring_if.oversize_toggle", "u_core.u_ring_if.runt_toggle", "u_core.u_ring_if.rx_frame_toggle", "u_core.u_ring_if.status_acknowledge", "u_core.u_ring_if.status_request", "u_core.u_ring_if.tx_frame_toggle"]
+reason = "handshake toggles, soft-reset requests and acknowledges, and the read FIFO's Gray write pointer (its top bit is the binary pointer's), each into a sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts every domain at once and each domain releases it through its own reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.status_held", "u_core.u_ring_if.command_overrun", "u_core.u_ring_if.command_opcode", "u_core.u_ring_if.command_address"]
+to = ["u_core.u_ring_if.status", "u_core.u_ring_if.overrun_snapshot", "u_core.u_ring_if.opcode", "u_core.u_ring_if.address"]
+reason = "ring command and status words, held by the sender until the toggle handshake (command_toggle, status_request) has been seen through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_out_buffer.u_write_xfer.held", "u_core.u_out_buffer.u_read_xfer.held", "u_core.u_in_buffer.u_write_xfer.held", "u_core.u_in_buffer.u_read_xfer.held"]
+to = ["u_core.u_out_buffer.u_write_xfer.dst_word", "u_core.u_out_buffer.u_read_xfer.dst_word", "u_core.u_in_buffer.u_write_xfer.dst_word", "u_core.u_in_buffer.u_read_xfer.dst_word"]
+reason = "committed buffer pointers, held by the sender and loaded by the receiver only after its synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_in_buffer.g_desc[*].value", "u_core.u_out_buffer.g_desc[*].value", "u_core.u_mem_rd_fifo.g_entry[*].data_q"]
+to = ["u_core.u_header_parser.req_length", "u_core.u_in_buffer.core_commit_word", "u_core.u_in_buffer.words_taken", "u_core.u_frame_tx.u_reader.bytes_left", "u_core.u_frame_tx.u_reader.words_left", "u_core.u_out_buffer.frame_read_word", "u_core.u_mem_rd_fifo.rd_data_q"]
+reason = "descriptor and read FIFO entries, written before the pointer that covers them crosses, and read only at entries that the crossed pointer marks as full"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_mem_ctrl.g_dq_oe[*].enable_q", "u_core.u_mem_ctrl.mem_dq_q"]
+to = ["u_core.u_mem_rd_fifo.capture_q"]
+reason = "the dq pads' own drive returns through their input buffers; capture_q is written into the read FIFO only for read cycles, whose dq drivers the memory controller has turned off a cycle before"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_core.u_engine.scan_in"]
+reason = "scan path from a lockup latch into an engine chain; inside the engine scan_en = 0 holds the scan mux on its functional input, which the engine's Liberty view cannot show"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_engine.head_wr_data[11]", "u_core.u_engine.head_wr_data[12]", "u_core.u_engine.head_wr_data[13]", "u_core.u_engine.head_wr_data[14]", "u_core.u_engine.head_wr_data[15]"]
+reason = "constant bits of the head table word, driven by tie cells inside the engine, so its Liberty view gives them no clock"

@@ -71,9 +71,11 @@ export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/place_repair.tcl
 
 # Clock tree
-# The core_clk register tree spans 1.9 mm from its pad, so the trunk buffers stand 300 um apart: at the
-# stock 100 um a branch strings 15 buffers and the far pad flops reach 3.45 ns of the 3.5 ns allowed.
-export CTS_BUF_DISTANCE = 300
+# The core_clk register tree spans 1.9 mm from its pad, so the trunk buffers stand 200 um apart: at the
+# stock 100 um a branch strings 15 buffers and the far pad flops reach 3.45 ns of the 3.5 ns allowed. At
+# 300 um a trunk net that detoured round the engine gave its sinks 193 ps of slew at the typical corner,
+# against the 150 ps allowed.
+export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(CHIP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(CHIP_FLOW)/cts_post.tcl
 

@@ -86,8 +86,34 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 
-# Each bond pad carries its port's one pin. A second pin on the pad cell, as place_io_terminals would add,
-# stops the router's pin access (DRT-0302).
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+
+# Port pins
+# place_bondpad puts each signal port's pin on its bond pad, in TopMetal2, which is kept for power. The pin
+# moves to the Metal5 shape of the pad cell's own pad pin, the highest signal layer. A port keeps one pin,
+# since a second stops the router's pin access (DRT-0302).
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} continue
+  set pad_pin "NULL"
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match u_pad_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin eq "NULL"} {
+    error "port [$bterm getName] has no pad"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [$pad_pin getBBox]
+  odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+  incr moved
+}
+puts "pads: $moved port pins on Metal5"
 
 remove_io_rows

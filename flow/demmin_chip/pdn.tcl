@@ -117,6 +117,56 @@ proc ring_line {net layer side} {
   error "no $layer ring line of $net on the $side side"
 }
 
+# The pieces of a pad strap that keep 5 um from the other net's shapes on the same layer. The core
+# straps run out to the ring, so on the north side a VSS strap on TopMetal1 would otherwise cross the
+# end of a VDD TopMetal1 strap (a short found by the first sign-off of the routed chip).
+proc clear_of_other_net {box other layer side} {
+  lassign $box x1 y1 x2 y2
+  set gap [ord::microns_to_dbu 5.0]
+  set along_x [expr {$side in {north south}}]
+  set free [list [expr {$along_x ? [list $x1 $x2] : [list $y1 $y2]}]]
+  foreach wire [[[ord::get_db_block] findNet $other] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {[$shape xMax] + $gap <= $x1 || [$shape xMin] - $gap >= $x2 || [$shape yMax] + $gap <= $y1 ||
+          [$shape yMin] - $gap >= $y2} {
+        continue
+      }
+      set low [expr {($along_x ? [$shape xMin] : [$shape yMin]) - $gap}]
+      set high [expr {($along_x ? [$shape xMax] : [$shape yMax]) + $gap}]
+      set next {}
+      foreach interval $free {
+        lassign $interval a b
+        if {$high <= $a || $low >= $b} {
+          lappend next $interval
+          continue
+        }
+        if {$low > $a} {
+          lappend next [list $a $low]
+        }
+        if {$high < $b} {
+          lappend next [list $high $b]
+        }
+      }
+      set free $next
+    }
+  }
+  set pieces {}
+  foreach interval $free {
+    lassign $interval a b
+    if {$b - $a < [ord::microns_to_dbu 2.0]} {
+      continue
+    }
+    lappend pieces [expr {$along_x ? [list $a $y1 $b $y2] : [list $x1 $a $x2 $b]}]
+  }
+  if {![llength $pieces]} {
+    error "no room for a $layer pad strap clear of $other on the $side side"
+  }
+  return $pieces
+}
+
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { set net VDD; set pin vdd; set pin_layer TopMetal2 }
@@ -145,8 +195,10 @@ foreach inst [$block getInsts] {
     west { set box [list $px1 [expr {max($py1, [$outline yMin] + $inset)}] $rx2 [expr {min($py2, [$outline yMax] - $inset)}]] }
   }
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $strap_layer] {*}$box STRIPE
-  puts "pad strap $net $side [$inst getName] $strap_layer [lmap value $box {ord::dbu_to_microns $value}]"
+  foreach piece [clear_of_other_net $box [expr {$net eq "VDD" ? "VSS" : "VDD"}] $strap_layer $side] {
+    odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $strap_layer] {*}$piece STRIPE
+    puts "pad strap $net $side [$inst getName] $strap_layer [lmap value $piece {ord::dbu_to_microns $value}]"
+  }
 }
 
 # East and west SRAMs are turned a quarter, so their Metal4 pins run east-west. pdngen lays straps
