@@ -344,6 +344,8 @@ module clock_reset_tb;
     // mem_clk is the inverted core clock
     repeat (20) begin
       #($urandom_range(1000) / 100.0);
+      @(core_clk_pad);
+      #1.0;
       if (mem_clk !== ~core_clk_pad) begin
         fail("mem_clk is not the inverted core_clk");
       end
@@ -364,6 +366,9 @@ module clock_reset_tb;
     test_mode = 1'b1;
     repeat (200) begin
       #($urandom_range(1000) / 100.0);
+      // the samples stand 1 ns after a pad edge, clear of the mux cell's own delay
+      @(core_clk_pad);
+      #1.0;
       if ((frame_clk !== core_clk_pad) || (mem_fb_clk !== core_clk_pad) || (ring_clk !== core_clk_pad) ||
           (core_clk !== core_clk_pad)) begin
         fail("test mode clock is not core_clk");
