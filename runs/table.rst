@@ -63,3 +63,25 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 
      - 
      - 59%
+   * - engine-signoff-01
+     - lzs_engine
+     - sign-off, routed and extracted
+     - 192
+     - 17,779
+     - +0.21
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 65.2%
+   * - chip-signoff-01
+     - demmin_chip
+     - sign-off, routed and extracted
+     - 192
+     - 11,330 (top only)
+     - -16.05 (mem_dq read capture; core_clk met)
+     - -281.6
+     - -0.16 func, -0.78 shift
+     - 0
+     - 0 (router); 1 supply short in LVS
+     - 
