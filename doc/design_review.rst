@@ -48,7 +48,8 @@ its run has passed, and the table is updated as tests land.
        second cycle. A 1 shifted into a ring soft-reset bit does the same.
      - In test mode every asynchronous reset comes from the ``rst_n`` pad through a multiplexer, and the soft resets
        are gated off.
-     - Scan shift simulation through all eight chains with alternating and random patterns (planned).
+     - Scan shift simulation through all eight chains with alternating and random patterns (make scan-shift-chip passed
+       on the routed chip, chains of 778 to 780 flops).
    * - R5
      - serious
      - With frames A, B, B queued, the third request finds B neither active nor draining and loads it from memory
@@ -70,7 +71,8 @@ its run has passed, and the table is updated as tests land.
      - Every memory output comes from a flop beside its pad, and ``mem_clk`` from an inverter on the same leaf level
        followed by about 1 ns of delay cells. The margins are derived from the kit in ``doc/spec.rst``, section
        Budgets.
-     - Sign-off timing of the memory ports at both corners (planned).
+     - Sign-off timing of the memory ports at both corners (run chip-signoff-02: address, control and write data met,
+       one dq enable 0.086 ns short at slow after the ECO, listed in signoff/pending).
    * - R8
      - serious
      - The directory SRAM powers up with random contents, so a DLCI can have a random enable and fill and be
@@ -97,25 +99,27 @@ its run has passed, and the table is updated as tests land.
      - The frame inputs need about 1.6 ns of added delay to meet 2 ns of hold against 3.5 ns of insertion, not
        1 ns.
      - Three ``sg13g2_dlygate4sd3_1`` cells on each input (1.78 ns at the slow corner).
-     - Sign-off hold on ``fin_*`` and ``fout_ready`` at both corners (planned).
+     - Sign-off hold on ``fin_*`` and ``fout_ready`` at both corners (met in run chip-signoff-02).
    * - R12
      - minor
      - The memory hold margin is about 2.8 ns at the slow corner, not over 4 ns, because the input pad's 0.55 ns of
        duty-cycle distortion moves the inverted edge.
      - The distortion is stated and the fixed delay allows for it. The derated margins are in ``doc/spec.rst``.
-     - Sign-off hold on the memory ports at both corners (planned).
+     - Sign-off hold on the memory ports at both corners (met in run chip-signoff-02, after one delay cell on each dq
+       enable).
    * - R13
      - minor
      - At 2 ns per 1.5 mm the clock run to slot 0's history takes 3.2 ns against 2.2 ns budgeted, and that bank is
        about 1.6 mm from the engine, not within 1.5 mm.
      - Buffered wire is taken as 0.5 ns/mm and the farthest bank at 1.7 mm, and the insertion budget is split as pad
        0.3, trunk 1.2, branch and gate 1.0 and leaf 0.5 ns.
-     - Insertion-delay script and the placed timing of the slot paths (planned).
+     - Insertion-delay script (make insertion-delay passed: core_clk 1.79 to 3.28 ns, frame_clk 1.64 to 2.99 ns at slow,
+       engine flops included) and the slot paths' sign-off timing.
    * - R14
      - minor
      - A 4 mA output pad gives 14.2 ns from clock to output at 10 pF, over 12 ns.
      - 16 mA pads on every frame and memory output.
-     - Sign-off output budgets (planned).
+     - Sign-off output budgets (frame outputs met in run chip-signoff-02).
    * - R15
      - serious
      - Nothing tells the ``mem_fb_clk`` side which edges carry read data. A read latency tuned for one board delay
@@ -131,7 +135,7 @@ its run has passed, and the table is updated as tests land.
      - The soft resets assert synchronously to each domain's clock, and their nets are timed by the recovery and
        removal checks.
      - Bench run with ``RESET_CORE`` in each cycle of a drain burst, checking that no other DLCI's memory changed, and
-       sign-off recovery and removal timing (planned).
+       sign-off recovery and removal timing (met in run chip-signoff-02).
    * - R17
      - serious
      - A reset request that arrives while a context is loading could be acknowledged on a history that was never
@@ -156,13 +160,15 @@ its run has passed, and the table is updated as tests land.
      - serious
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) is timed in neither the ``func`` nor the ``shift`` SDC, so
        capture paths, including those between domains, could fail on good parts.
-     - A capture SDC at each level, closed for setup and hold at both corners. This is planned for the second pass.
-     - Sign-off timing in capture mode at both corners (planned, second pass).
+     - A capture SDC at the top (the engine's capture paths are its functional ones), timed by our own flat timing
+       script because the locked limits define only func and shift, and hold repaired with ``test_mode`` at 1 in the
+       flow's ECO stage.
+     - make flat-timing in capture mode: setup met, hold -0.258 ns at slow on one crossing (listed in signoff/pending).
    * - R21
      - minor
-     - At W = 192 the engine holds 3,729 flops and the top 2,507. With four engine chains of 932 and four top chains of
-       627, the longest chain is 49% longer than the shortest, and no stitching of the top can reach 10% while the
+     - At W = 192 the engine holds 3,729 flops and the top 2,500. With four engine chains of 932 and four top chains of
+       625, the longest chain is 49% longer than the shortest, and no stitching of the top can reach 10% while the
        engine's chains are fixed at 932.
-     - The engine brings eight chains of 466 or 467 flops, and the top stitches its own flops in eight segments of 313
-       or 314, one in front of each engine chain. Every chip chain then holds about 780 flops.
-     - The flow's chain report and the scan shift simulation through all eight chains (planned with the routed chip).
+     - The engine brings eight chains of 466 or 467 flops, and the top stitches its own flops in eight segments of 312
+       or 313, one in front of each engine chain. Every chip chain then holds about 779 flops.
+     - The flow's chain report and make scan-shift-chip (passed: eight chains of 778 to 780 flops).

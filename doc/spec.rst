@@ -289,16 +289,19 @@ Modes
 
 The engine brings eight chains of its own out through ports, and the top places a segment of its own flops in
 front of each, so every chip chain runs from ``fin_data[i]`` through a top segment and engine chain ``i`` to
-``fout_data[i]``. At W = 192 the engine's 3,729 flops make chains of 466 or 467 and the top's 2,507 make segments of
-313 or 314, so the eight chains are within 1% of each other against the 10% allowed. Four engine chains would have
-been 932 flops long against 627 for the top's own, which no stitching can balance (review row R21).
+``fout_data[i]``. At W = 192 the engine's 3,729 flops make chains of 466 or 467 and the top's 2,500 make segments of
+312 or 313, so the eight chains are within 1% of each other against the 10% allowed. A lock-up latch adds no shift
+cycle. Four engine chains would have
+been 932 flops long against 625 for the top's own, which no stitching can balance (review row R21).
 In test mode every asynchronous reset comes straight from the ``rst_n`` pad and the ring's soft resets have no effect,
 so a shifted pattern never resets a flop.
 
-In capture mode all domains run on one clock, so the paths between domains become ordinary timed paths. Their setup and
-hold, like every other capture path, must be closed at the slow and fast corners with a capture SDC at each level. The
-first pass has SDCs for ``func`` and ``shift`` only, and the capture SDC is planned for the second pass. Until then,
-capture timing is not checked.
+In capture mode all domains run on one clock, so the paths between domains become ordinary timed paths. Each level's
+capture constraints are its shift SDC with ``scan_en`` at 0 (``constraints/demmin_chip.capture.sdc``). The engine has
+one clock and no test mux, so its capture paths are its functional paths at a quarter of the rate, and the ``func`` SDC
+covers them. The sign-off configuration knows only the ``func`` and ``shift`` modes of the locked limits, so the chip's
+capture mode is timed at the slow and fast corners by our own flat timing script (``make flat-timing``), and the flow's
+ECO stage repairs hold with ``test_mode`` at 1.
 
 Where a chain passes from one domain's tree to another, the two trees can differ by nanoseconds in shift mode. Such a
 step needs a lock-up latch or its own hold fix, and is checked by the shift-mode sign-off timing.
@@ -598,6 +601,13 @@ and leaf budgets together (1.5 ns) for 0.95 ns of wire and the gate. The ``mem_f
 under 1.2 ns from the pin (section Read capture). In shift mode the scan clock must also meet 3.5 ns at the first flop
 of every chain, because the scan inputs share the ``fin_data`` pins and their delay cells.
 
+The engine's own tree takes 1.8 ns from its pin to its flops at the slow corner (run engine-signoff-01), so the top
+must reach the engine's pin within 1.7 ns of the pad. The tree builder puts the engine's pin on the macro tree, which
+it balances over all nine SRAMs and which reached the engine at 2.35 ns. The flow therefore gives the engine's pin a
+buf_16 of its own beside the core_clk pad after the tree is built (flow/demmin_chip/cts_post.tcl), which reached it at
+1.12 ns. On the routed chip our insertion delay script measured 1.79 to 3.28 ns for core_clk and 1.64 to 2.99 ns for
+frame_clk at the slow corner, engine flops included (run chip-signoff-02).
+
 External memory outputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -754,8 +764,40 @@ Die size
 ~~~~~~~~
 
 Each side's pad row starts 140 um in from the die edge (70 um of bond pad and a 70 um seal ring offset) and is closed by
-180 um corner cells. Twenty-five pads of 80 um therefore need a side of 2 x 140 + 2 x 180 + 25 x 80 = 2,640 um, so the
-die is pad-limited. The first floorplan uses a 2,660 um die. Inside the pad rows there are 2,020 um, which holds a core
-of 1,940 um with 40 um on each side for the core ring, at a utilization of about 49%. The north strip (two 512x32
-macros, one 512x16 and two 60 um channels) is 1,894 um long and fits the 1,940 um edge. The outline is fixed at RTL
-freeze.
+180 um corner cells. Twenty-five pads of 80 um and, on the north and east sides, 2 um beside each of the five joints
+where a supply pad meets another pad, need a side of 2 x 140 + 2 x 180 + 25 x 80 + 10 = 2,650 um, so the die is
+pad-limited. A pad is 320 um deep with its bond pad and seal ring, and the core ring (two 15 um lines 5 um apart and
+2 um off the core) with 5 um to the pads takes 42.32 um more on each side.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen as of the commit that adds this section. Later RTL changes need a reason from a report, a review or
+a failing test. The outline was computed at the freeze by ``make outline`` (``scripts/outline/outline.tcl``) from the
+synthesized netlists of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Value
+   * - top standard cells, as synthesized
+     - 211,332 um2
+   * - engine standard cells, as synthesized
+     - 326,946 um2
+   * - nine SRAMs
+     - 1,282,863 um2
+   * - core side at 52% utilization, rounded up to the 30.24 um grid
+     - 1,874.88 um
+   * - core side in the pad-limited die of 2,650 um, rounded up to the grid
+     - 1,935.36 um
+   * - core (the larger)
+     - 1,935.36 um square
+   * - die (core plus 2 x 362.32 um)
+     - 2,660 um square
+
+The core counts the standard cells of both levels and the SRAMs, as the 52% figure was meant in the plan. Counted
+with the engine as a whole block, the engine's own free space would be counted twice, and the 52% side would be
+2,062 um. The pad ring binds, so the outline stays at the first floorplan's 2,660 um die and 1,935.36 um core. The
+30.24 um grid is the least common multiple of the site width (0.48 um) and the row height (3.78 um).

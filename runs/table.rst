@@ -85,3 +85,14 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (router); 1 supply short in LVS
      - 
+   * - chip-signoff-02
+     - demmin_chip
+     - sign-off, after the ECO stage, sealed GDS
+     - 192
+     - 11,330 (top only)
+     - -16.52 (mem_dq read capture); -5.95 (shift-only scan heads); -1.27 (core_clk)
+     - -340.8
+     - met in func; -0.26 shift
+     - 0
+     - 0 (router)
+     - 62.5%

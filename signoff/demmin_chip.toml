@@ -53,7 +53,7 @@ lib = { slow = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/lzs_engine_s
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["u_core.u_engine/scan_in*"]
+ports = []
 stage = "layout"
 reason = "the top's scan segments are stitched by the flow after global placement, one in front of each engine chain"
 

@@ -23,12 +23,40 @@ global_route -start_incremental
 # corner takes 0.88 times their capacitance.
 set hold_margin 0.1
 
+# Memory pad nets
+# With both corners in one session mem_clk's latency mixes them, and the memory outputs show hold misses
+# that sign-off, one corner at a time, does not. Their nets from flop to pad are held as they are; one
+# delay cell on each dq enable already gives that path its hold (rtl/chip/demmin_chip.v).
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {![string match u_pad_mem_* [$inst getName]]} continue
+  foreach pin {c2p c2p_en} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend held_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $held_nets]
+report_checks -path_delay min -group_path_count 3 -format end
+
 # Electrical repair and functional hold
 # The SDC is the flow's, with scan_en free, so shift paths inside a domain are repaired here too. The
-# repair skips a net held constant, so test_mode is set free for it.
+# repair skips a net held constant, so test_mode is set free for it, and the clock muxes that it selects
+# are released for the repair alone.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core/u_clock_reset/.*/u_cell$} [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend clock_cells $inst
+  }
+}
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Test-mode hold
@@ -44,9 +72,23 @@ set_case_analysis 0 [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay min -group_path_count 3 -format end
 
 detailed_placement
 check_placement -verbose
+
+# Wiring
+# The changed nets get new global routes. The router cannot read back the wires that end on a macro's or
+# a pad's pins off its grid (DRT-1010), so every signal net's wiring is dropped and detailed routing runs
+# again on the global routes.
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "eco: wiring of $dropped nets dropped"
 global_route -end_incremental
 global_connect
 
