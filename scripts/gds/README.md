@@ -43,15 +43,16 @@ Our own engine is filled like the rest of the top, with spacing to its shapes.
 | Target | Does |
 |---|---|
 | `chip-sealed-gds` | `6_final_sealed.gds` from `6_final.gds`, again whenever the input's content or `seal_fill.py` changes |
-| `chip-density` | the kit's density deck on the sealed GDS, once for each sealed GDS; fails on any marker |
+| `chip-density` | the kit's density deck on the sealed GDS, once for each sealed GDS, and fails on any marker |
 | `chip-density-before` | the same deck on `6_final.gds`, for the before column of `chip-density` |
-| `chip-corner-drc` | the kit's main and extra rules on the south-west corner, with and without seal ring and fill; fails on any marker that only the sealed GDS has |
+| `chip-corner-drc` | the kit's main and extra rules on the south-west corner, with and without seal ring and fill, and fails on any marker that only the sealed GDS has |
 | `chip-seal-drc` | the kit's seal ring rules over the whole sealed die |
 | `standin-gds` | a stand-in for `6_final.gds` in `build/gds/standin` |
 | `standin-*` | each chip target above, on the stand-in |
 | `standin-checks` | all of them on the stand-in |
 
-The density and corner checks are our own pre-checks; the sign-off runs the density rules itself.
+The density and corner checks are our own pre-checks, since the sign-off runs the density rules
+itself.
 Sign-off reads `6_final_sealed.gds` only once `signoff/demmin_chip.toml` names it as `files.gds` and
 sets `density = true` under `[decks]`.
 
