@@ -783,7 +783,7 @@ synthesized netlists of both levels:
    * - Item
      - Value
    * - top standard cells, as synthesized
-     - 211,332 um2
+     - 211,408 um2
    * - engine standard cells, as synthesized
      - 326,946 um2
    * - nine SRAMs

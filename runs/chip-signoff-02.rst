@@ -11,7 +11,7 @@ of antenna repair left one net.
 .. code-block:: text
 
    PASS  lock, size, design, placement, structure, crossings, bench, parasitics, corners, grid, coverage,
-         constrained, sdc, exceptions, macros, gatesim, power, routing@MORE_PASS@
+         constrained, sdc, exceptions, macros, gatesim, power, routing, ir, mutants, lvs, goals
    FAIL  antenna      net8653 into u_mem_ctrl/mem_addr_q[11]/SCD, ratio 237.7 (at most 200)
    FAIL  electrical   capacitance mem_dq[*] 10.29 pF (driver limit 1.2 pF); slew 3.12 ns at u_bank2/hist_data_q[2]/SCD
    FAIL  slack        setup/func/slow -16.52 ns mem_dq[7] to u_mem_rd_fifo/capture_q[7] (95 endpoints)
@@ -19,7 +19,17 @@ of antenna repair left one net.
                       hold/shift/slow -0.258 ns u_clock_reset/fb_request to u_fb_request_sync/stage
    FAIL  clocks       slew/typ 830 ps (at most 150) at u_out_buffer/out_free_words[3]/CLK, 3 pins
    FAIL  equiv, rtl   macros: the eight rewired engine scan inputs (run signoff_chip_equiv with the [[inserted]]
-                      ports emptied again; every register and output matched)@MORE_FAIL@
+                      ports emptied again; every register and output matched)
+   FAIL  levels       the engine's report predates the change to rtl/core/directory.v (the engine's sign-off was
+                      run again on the same layout: SIGNOFF PASS, 28 checks, and levels
+                      then passed in run signoff_chip_levels)
+   ERROR drc          stopped by hand: the kit's extra rules were still running after 15 minutes, and a
+                      release of over 10,000 cells leaves them out; run signoff_chip_drc judged the main
+                      rules and density alone, and had not finished when this record was written
+   SIGNOFF FAIL demmin_chip (not signed off): 22 passed; failed: equiv, rtl, antenna, drc, slack, clocks,
+                      electrical, levels
+   figures: power_mw 102.69 (pads 74.17) ir_drop_pct 0.151 utilisation_pct 62.5 logic_cells 11,142
+            all_levels_cells 28,921 clock_latency_ns 2.55 clock_skew_ns 2.21 router_violations 0
 
 .. list-table::
    :header-rows: 1

@@ -89,7 +89,7 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - demmin_chip
      - sign-off, after the ECO stage, sealed GDS
      - 192
-     - 11,330 (top only)
+     - 11,142 (top only; 28,921 with the engine)
      - -16.52 (mem_dq read capture); -5.95 (shift-only scan heads); -1.27 (core_clk)
      - -340.8
      - met in func; -0.26 shift

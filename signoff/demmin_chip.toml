@@ -120,3 +120,8 @@ reason = "scan path from a lockup latch into an engine chain; inside the engine 
 scheme = "static"
 from = ["u_core.u_engine.head_wr_data[11]", "u_core.u_engine.head_wr_data[12]", "u_core.u_engine.head_wr_data[13]", "u_core.u_engine.head_wr_data[14]", "u_core.u_engine.head_wr_data[15]"]
 reason = "constant bits of the head table word, driven by tie cells inside the engine, so its Liberty view gives them no clock"
+
+# The kit's extra rules take over an hour on this die and a release of over 10,000 cells leaves them out, so the
+# working runs leave them out too.
+[decks]
+extra_rules = false

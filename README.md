@@ -16,7 +16,7 @@ west, output buffer and directory south, the engine partition in the middle, and
 ## Status
 
 Both levels have been taken from RTL to GDS. The engine is signed off (SIGNOFF PASS, run engine-signoff-01). The top is
-not signed off: its last sign-off run ended SIGNOFF @CHIP_VERDICT@, and signoff/pending lists every open item with its
+not signed off: its last sign-off run ended SIGNOFF FAIL, and signoff/pending lists every open item with its
 figure. The RTL is frozen (doc/spec.rst, section RTL freeze and outline), and the outline is the pad-limited
 2,660 um die with a 1,935.36 um core. The figures below are from the runs named in the last column, on the RTL of the
 commit that declares the freeze.
@@ -30,11 +30,11 @@ commit that declares the freeze.
 | Hold met at every corner (top) | func met at every corner; shift and capture -0.258 ns on one crossing | chip-signoff-02 |
 | Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.79 to 3.28 ns, frame_clk 1.64 to 2.99 ns (slow corner, engine flops included) | make insertion-delay |
 | Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2, for history and head table (cycles 1 and 2; 3 and 4 are inside the engine) | make slot-latency |
-| Static IR drop within 3% (2% top, 1% engine) | engine 0.07%, top @IR@ | engine-signoff-01, chip-signoff-02 |
-| DRC and LVS clean, seal ring and fill, density | engine 0 and clean; top @DRC@ | engine-signoff-01, chip-signoff-02 |
+| Static IR drop within 3% (2% top, 1% engine) | engine 0.07%, top 0.15% on VDD and on VSS (102.7 mW, 74.2 mW of it in the pads) | engine-signoff-01, chip-signoff-02 |
+| DRC and LVS clean, seal ring and fill, density | engine 0 and clean; top LVS clean with seal ring and fill, density clean (make chip-density); the sign-off DRC of the sealed GDS had not finished when these figures were written | engine-signoff-01, chip-signoff-02 |
 | Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops (engine 466 or 467, top segments 312 or 313) | make scan-shift-engine, make scan-shift-chip |
 | No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x |
-| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 29,109 at W = 192 (engine 17,779, top 11,330): 891 short at the bound | engine-signoff-01, chip-signoff-02 |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,921 at W = 192 (engine 17,779, top 11,142): 1,079 short at the bound | engine-signoff-01, chip-signoff-02 |
 | Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its unit bench (23 of 30 and 15 of 20 with the chip bench alone), chip 27 of 30 and 17 of 20 | engine-signoff-01, chip-signoff-02 |
 | Lines and branches covered: 90% | engine 99.5% and 99.6%; chip passes (both in CI) | engine-signoff-01 |
 
@@ -49,7 +49,7 @@ commit that declares the freeze.
   pins (tb/README.rst).
 - The capture mode (test_mode 1, scan_en 0) is not among the locked limits' modes, so sign-off does not time it; our
   flat timing script does (setup met, hold -0.258 ns on one crossing).
-- The planned size is about 900 logic cells above what the design reaches at the largest accepted window.
+- The planned size is about 1,100 logic cells above what the design reaches at the largest accepted window.
 - The ECO stage (flow/demmin_chip/eco.tcl) closed the hold misses of the first sign-off but left new misses: a
   directory path at -1.27 ns, one dq enable 0.086 ns short of setup, 43 capacitance and 11 slew misses on long nets,
   one antenna net, and the fin_data paths into the scan segments' first flops (-5.95 ns under the functional crossing
@@ -72,12 +72,13 @@ The test command, which CI runs through `.ci/run`:
 It runs the Python reference model's tests, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the engine's flow through placement with its floorplan and constraint checks and
 `signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. On a clean clone it took
-21 minutes here.
+22 minutes here.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the top with seal ring and fill), runs the sign-off
 command on each level, our own checks and each check's run on a broken input, and writes the hand-off views (GDS, LEF,
-Liberty per corner, netlist, SPEF and the SDC of each mode) to `build/handoff/`. It takes about three hours here and
-prints one PASS or FAIL line for each step. Other targets:
+Liberty per corner, netlist, SPEF and the SDC of each mode) to `build/handoff/`. It
+prints one PASS or FAIL line for each step. In this pass its steps were run one by one rather than in one call, and
+took about two and a half hours together. Other targets:
 
 | Target | What it does |
 |---|---|
