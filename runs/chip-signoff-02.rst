@@ -26,8 +26,8 @@ of antenna repair left one net.
    ERROR drc          stopped by hand: the kit's extra rules were still running after 15 minutes, and a
                       release of over 10,000 cells leaves them out; run signoff_chip_drc judged the main
                       rules and density alone: front-end and well rules clean, back end one TM1.b marker
-                      (1.12 um at the north VSS pad strap) and the kit's Pad.fR markers, density still running
-                      when this record was written
+                      (1.12 um at the north VSS pad strap), density passed; 1,090 Pad.fR markers of the kit's
+                      bond pads against their I/O cells are not counted (3 of 4 items passed, 2,284 s)
    SIGNOFF FAIL demmin_chip (not signed off): 22 passed; failed: equiv, rtl, antenna, drc, slack, clocks,
                       electrical, levels
    figures: power_mw 102.69 (pads 74.17) ir_drop_pct 0.151 utilisation_pct 62.5 logic_cells 11,142

@@ -31,7 +31,7 @@ commit that declares the freeze.
 | Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.79 to 3.28 ns, frame_clk 1.64 to 2.99 ns (slow corner, engine flops included) | make insertion-delay |
 | Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2, for history and head table (cycles 1 and 2; 3 and 4 are inside the engine) | make slot-latency |
 | Static IR drop within 3% (2% top, 1% engine) | engine 0.07%, top 0.15% on VDD and on VSS (102.7 mW, 74.2 mW of it in the pads) | engine-signoff-01, chip-signoff-02 |
-| DRC and LVS clean, seal ring and fill, density | engine 0 and clean; top LVS clean with seal ring and fill, density clean (make chip-density); the sign-off DRC's main rules found one TopMetal1 spacing marker at the north VSS pad strap besides the kit's Pad.fR markers, and its density part had not finished when these figures were written | engine-signoff-01, chip-signoff-02 |
+| DRC and LVS clean, seal ring and fill, density | engine 0 and clean; top LVS clean with seal ring and fill, density clean (make chip-density); sign-off DRC of the sealed GDS (run signoff_chip_drc, main rules and density): one TopMetal1 spacing marker at the north VSS pad strap, density passed, the kit's 1,090 Pad.fR markers between bond pads and I/O cells not counted | engine-signoff-01, chip-signoff-02 |
 | Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops (engine 466 or 467, top segments 312 or 313) | make scan-shift-engine, make scan-shift-chip |
 | No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x |
 | About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,921 at W = 192 (engine 17,779, top 11,142): 1,079 short at the bound | engine-signoff-01, chip-signoff-02 |
