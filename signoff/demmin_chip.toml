@@ -36,6 +36,10 @@ sdc = ["constraints/demmin_chip.func.sdc"]
 name = "shift"
 sdc = ["constraints/demmin_chip.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/demmin_chip.capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
