@@ -27,8 +27,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Tester drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+# Tester edges and loads, as the board's in functional mode
+set_input_transition -min 0.5 [all_inputs]
+set_input_transition -max 2.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Frame data pins, driven and sampled by the tester

@@ -287,21 +287,20 @@ Modes
      - 0
      - every flop on ``scan_clk`` at 25 MHz with its functional input selected
 
-The engine brings eight chains of its own out through ports, and the top places a segment of its own flops in
-front of each, so every chip chain runs from ``fin_data[i]`` through a top segment and engine chain ``i`` to
-``fout_data[i]``. At W = 192 the engine's 3,729 flops make chains of 466 or 467 and the top's 2,500 make segments of
-312 or 313, so the eight chains are within 1% of each other against the 10% allowed. A lock-up latch adds no shift
-cycle. Four engine chains would have
-been 932 flops long against 625 for the top's own, which no stitching can balance (review row R21).
-In test mode every asynchronous reset comes straight from the ``rst_n`` pad and the ring's soft resets have no effect,
-so a shifted pattern never resets a flop.
+The engine brings eight chains of its own out through ports, and the top places a segment of its own flops behind
+each, so every chip chain runs from ``fin_data[i]`` through an AND gate that ``test_mode`` holds at 0 in functional
+mode, then engine chain ``i``, then the top's segment ``i``, and out through the ``fout_data[i]`` multiplexer. The gate
+and the multiplexer are in ``scan_pins``, so the engine's scan inputs are wired in the netlist exactly as in the RTL,
+and no functional path runs from a frame pin into a scan input. At W = 192 the engine's 3,729 flops make chains of 466
+or 467 and the top's 2,500 make segments of 312 or 313, so the eight chains are within 1% of each other against the 10%
+allowed. A lock-up latch adds no shift cycle. Four engine chains would have been 932 flops long against 625 for the
+top's own, which no stitching can balance (review row R21). In test mode every asynchronous reset comes straight from
+the ``rst_n`` pad and the ring's soft resets have no effect, so a shifted pattern never resets a flop.
 
-In capture mode all domains run on one clock, so the paths between domains become ordinary timed paths. Each level's
-capture constraints are its shift SDC with ``scan_en`` at 0 (``constraints/demmin_chip.capture.sdc``). The engine has
-one clock and no test mux, so its capture paths are its functional paths at a quarter of the rate, and the ``func`` SDC
-covers them. The sign-off configuration knows only the ``func`` and ``shift`` modes of the locked limits, so the chip's
-capture mode is timed at the slow and fast corners by our own flat timing script (``make flat-timing``), and the flow's
-ECO stage repairs hold with ``test_mode`` at 1.
+In capture mode all domains run on one clock, so the paths between domains become ordinary timed paths, with setup
+and hold checked at the slow and fast corners. The chip's capture constraints are its shift SDC with ``scan_en`` at 0
+(``constraints/demmin_chip.capture.sdc``), and sign-off times all three modes. The engine has one clock and no test
+multiplexer, so its capture paths are its functional paths at a quarter of the rate, and its ``func`` SDC covers them.
 
 Where a chain passes from one domain's tree to another, the two trees can differ by nanoseconds in shift mode. Such a
 step needs a lock-up latch or its own hold fix, and is checked by the shift-mode sign-off timing.
@@ -661,11 +660,43 @@ the delay cells shrink to 0.6 ns there. Skew between the inverter and a pad flop
 and trace mismatch on the board each move the margin from one side to the other, 0.1 ns for 0.1 ns. A ``core_clk`` edge
 of 1 ns at the pin raises the distortion to 0.94 ns at slow and takes 0.39 ns from hold.
 
+Data enables
+~~~~~~~~~~~~
+
+Each ``mem_dq`` pad's enable (``c2p_en``) comes from its own flop beside the pad, launched on the same edge as the write
+data, and passes one ``delay_cell`` before the pad. The enable has the data's window at the SRAM: the driver must be on
+3.5 ns before the ``mem_clk`` edge of the first write (setup) and must stay on for 1.0 ns after the edge of the last
+write (hold). It must also be off before read data can return, which the memory controller gives a whole turnaround
+cycle. At 10 pF the pad turns its driver on about as fast as it passes data (4.33 against 4.31 ns rising at slow,
+1.88 against 1.85 ns at fast, ``IOPadInOut16mA``), but turns it off in 0.79 to 0.85 ns at fast, about 1 ns sooner than
+a data change. The enable's hold is therefore the tighter side, and the delay cell gives it back about 0.3 ns at fast
+while taking about 0.6 ns of setup at slow. The enable flop stays beside its pad, so only the route and the pad's own
+delay differ from pad to pad. Sign-off holds every enable to the output budget of ``mem_dq``
+(``set_output_delay`` 3.5 ns and -1.0 ns against ``mem_clk``), so the margin on each side is read from its timing.
+
+Board edges
+~~~~~~~~~~~
+
+Every input of the chip is a pad, so the constraints give each input the edge that the board's driver delivers at the
+pin (``set_input_transition``) rather than a core-library driving cell. A cell such as ``sg13g2_buf_4`` charging the
+10 pF trace would put about 10 ns of slew in front of data whose window is already given at the pin. The drivers are
+the SRAM's outputs on ``mem_dq``, the framer's on the frame bus and ``frame_clk``, the ring master and the tester.
+
+We take the kit's own 16 mA output pad as the model of such a driver. Into 10 pF it gives a rising edge of 1.73 ns at
+fast, 2.45 ns at typical and 3.75 ns at slow (``sg13g2_IOPadOut16mA``, interpolated between its 9 and 12 pF columns).
+The bidirectional pads accept 2.5 ns at most on their pad pin (``max_transition``), and board drivers run at a
+nominal 3.3 V, not at the slow corner of our I/O supply. We therefore set the edge at 2.0 ns at most, about our pad's
+typical figure with margin to the pads' limit, and at 0.5 ns at least for a strong driver on a short trace. Both edges
+take the same figures. The board must keep every input edge within 0.5 to 2.0 ns (10 to 90%) at the pin, which the
+integration notes repeat. ``mem_fb_clk`` is the board's return of ``mem_clk``, whose own pad edge into the full 10 pF
+is slower than 2.0 ns at the slow corner, so the return branch needs a lighter load or a buffer on the board.
+
 Read capture
 ~~~~~~~~~~~~
 
 Read data are valid from 1.5 to 5.5 ns after the ``mem_fb_clk`` edge at the pins and are captured by the next edge.
-The data pad (``IOPadInOut16mA``) gives 0.13 ns rising and up to 1.12 ns falling at slow for an edge of 1 ns. Setup
+The data pad (``IOPadInOut16mA``) gives 0.13 ns rising and up to 1.12 ns falling at slow for an edge of 1 ns, and
+about 0.3 ns more for the 2.0 ns board edge. Setup
 needs 5.5 + 1.05 x (1.12 + 0.1) + 0.21 + 0.30 = 7.3 ns against a 10 ns period, which leaves about 2.8 ns even with no
 tree at all. Hold compares the earliest data, 1.5 + 0.95 x (0.13 + 0.05) = 1.67 ns, with the latest capture clock,
 1.05 x L. With L = 1.2 ns the hold margin is 0.42 ns at slow and about 0.9 ns at fast, and the limit without delay
@@ -709,7 +740,8 @@ the scan inputs on ``fin_data`` get them too.
 Ring
 ~~~~
 
-The ring's 40 ns input and output delays leave more than 50 ns of setup slack at 10 MHz. The board gives no hold time
+The ring's input and output delays are 40 ns against ``ring_clk`` (``set_input_delay -max 40`` and
+``set_output_delay -max 40``), which leaves more than 50 ns of setup slack at 10 MHz. The board gives no hold time
 on ``ring_in`` and ``ring_load`` (0 ns), against a ``ring_clk`` tree of about 0.7 ns (pad, test multiplexer and one
 buffer). These inputs need about 0.6 ns of delay, which is two ``delay_cell`` instances or the flow's hold repair.
 
@@ -801,3 +833,22 @@ The core counts the standard cells of both levels and the SRAMs, as the 52% figu
 with the engine as a whole block, the engine's own free space would be counted twice, and the 52% side would be
 2,062 um. The pad ring binds, so the outline stays at the first floorplan's 2,660 um die and 1,935.36 um core. The
 30.24 um grid is the least common multiple of the site width (0.48 um) and the row height (3.78 um).
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``scan_pins``: the scan input passes an AND gate with ``test_mode`` into the engine, and the engine's scan
+       output feeds the top's segment
+     - sign-off of run chip-signoff-02: with the top's segments ahead of the engine, the paths from ``fin_data`` into
+       each segment's first scan input (-5.95 ns) stood under the functional crossing bound, and the flow's rewiring of
+       the engine's scan inputs kept equivalence from comparing the engine's inputs
+   * - ``sync_bit``: a simulation-only option (``SYNC_RANDOM_DELAY``) that gives each synchronized bit a random extra
+       destination cycle
+     - crossing tests, so that a word read before all its bits have settled shows in simulation; synthesis never
+       defines it, and the netlist is unchanged

@@ -3,7 +3,6 @@
 # Functional mode with scan_en left free, so that repair also sees the scan paths. test_mode stays 0,
 # since with it free every clock mux would pass core_clk into every domain.
 set ::demmin_chip_scan_en_free 1
-set ::demmin_chip_read_data_ideal 1
 source $::env(PROJECT_ROOT)/constraints/demmin_chip.func.sdc
 
 # Before the tree is built mem_clk is ideal and its edge would stand 5 ns ahead of where it reaches the
@@ -17,13 +16,9 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 
 # Scan hops between domains
 # With scan_en free the flow also sees the chain hops from one domain into another, through a lockup
-# latch, and from fin_data into the first flop of each chain. They exist in shift mode alone, where every
-# flop runs on scan_clk and the shift SDC times them, so the functional crossing bounds do not apply here.
-# Both sets are empty until the chains are stitched after global placement.
-set scan_inputs [get_pins -quiet -hierarchical */SCD]
-if {[llength $scan_inputs] > 0} {
-  set_false_path -from [get_ports {fin_data[*]}] -to $scan_inputs
-}
+# latch. They exist in shift mode alone, where every flop runs on scan_clk and the shift SDC times them,
+# so the functional crossing bounds do not apply here. The set is empty until the chains are stitched
+# after global placement.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs] > 0} {
   set_false_path -through $lockup_outputs
