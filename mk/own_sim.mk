@@ -26,7 +26,7 @@ SCAN_ENGINE_NETLIST = $(ENGINE_RESULTS)/6_final.v
 SCAN_ENGINE_CHAINS = $(ENGINE_REPORTS)/scan_chains.txt
 SCAN_ENGINE = $(SCAN_SHIFT) --top lzs_engine --scan-in scan_in --scan-out scan_out --chains $(SCAN_ENGINE_CHAINS)
 
-# A chip chain is its top segment followed by the engine chain of the same index, so both reports add up.
+# A chip chain is the engine chain of its index followed by the top segment, so both reports add up.
 SCAN_CHIP_NETLIST = $(CHIP_RESULTS)/6_final.v
 # Bond pads have no function and no model in the kit.
 SCAN_CHIP = $(SCAN_SHIFT) --top demmin_chip --scan-in fin_data --scan-out fout_data \

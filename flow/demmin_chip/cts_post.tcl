@@ -56,6 +56,9 @@ proc drop_idle_clock_buffers {net} {
 }
 drop_idle_clock_buffers $tree_net
 
+source $::env(CHIP_FLOW)/clock_detour.tcl
+clock_detours $block 15.0
+
 global_connect
 
 source $::env(FLOW_LIB)/post_cts.tcl
