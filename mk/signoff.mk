@@ -13,19 +13,39 @@ OWN_CHECKS := scan-shift-engine scan-shift-chip reset-x slot-latency flat-timing
 OWN_CHECKS_FAIL := scan-shift-engine-fails scan-shift-chip-fails reset-x-fails slot-latency-fails \
 	flat-timing-fails insertion-delay-fails tm2-spacing-fails utilization-fails
 
-.PHONY: signoff signoff-engine signoff-chip own-checks own-checks-fails handoff
+.PHONY: signoff signoff-engine signoff-engine-run signoff-chip chip-build own-checks own-checks-fails handoff
 
+# One step of the run, recorded in the status file
+signoff_step = if $(MAKE) --no-print-directory $(1); then echo "PASS $(1)" >> $(SIGNOFF_STATUS); \
+	else echo "FAIL $(1)" >> $(SIGNOFF_STATUS); fi
+
+# The engine's views come first, since the top is built on them. The engine's sign-off then runs beside
+# the top's build, and our own checks run three at a time.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@: > $(SIGNOFF_STATUS)
-	@for step in signoff-engine signoff-chip $(OWN_CHECKS) $(OWN_CHECKS_FAIL) handoff; do \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_STATUS); \
-	  else echo "FAIL $$step" >> $(SIGNOFF_STATUS); fi; done
+	@start=$$(date +%s); \
+	$(call signoff_step,engine-views); \
+	{ $(call signoff_step,signoff-engine-run); } & \
+	{ $(call signoff_step,chip-build); } & \
+	wait; \
+	$(call signoff_step,signoff-chip); \
+	for group in "scan-shift-engine scan-shift-chip reset-x" "slot-latency flat-timing insertion-delay" \
+	  "tm2-spacing utilization chip-density" "$(OWN_CHECKS_FAIL)"; do \
+	  for step in $$group; do { $(call signoff_step,$$step); } & done; wait; done; \
+	$(call signoff_step,handoff); \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q '^FAIL' $(SIGNOFF_STATUS)
 
+chip-build: chip-finish chip-sealed-gds
+
 # The engine first: the top's check of its levels reads the engine's report under build/signoff.
 signoff-engine: engine-views
+	signoff run signoff/lzs_engine.toml
+
+# The same, on views already written, so that it can run while the top is built on them
+signoff-engine-run:
 	signoff run signoff/lzs_engine.toml
 
 signoff-chip: chip-finish chip-sealed-gds

@@ -1,7 +1,7 @@
 # DEMMIN-LZS chip: implementation settings
 include = "signoff/demmin_chip.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 # The delivered GDS has the seal ring and fill; -D gds=6_final.gds judges the flow's own GDS
 [vars]

@@ -65,6 +65,13 @@ export MACRO_PLACE_HALO = $(CHIP_MACRO_HALO_UM) $(CHIP_MACRO_HALO_UM)
 # Pads are the ports, so nothing may be inserted between a port and its pad
 export DONT_BUFFER_PORTS = 1
 
+# Electrical repair
+# The flow repairs slew and capacitance with estimated parasitics, and sign-off's slow corner reads about
+# 11% more capacitance from its own extraction, so repair keeps a fifth in hand (run chip-signoff-02 found
+# 26 to 30 pins up to 399 fF against 300 fF).
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # Placement
 export PLACE_DENSITY ?= 0.60
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/global_place_post.tcl

@@ -167,6 +167,31 @@ proc clear_of_other_net {box other layer side} {
   return $pieces
 }
 
+# A piece that ends just short of a core strap of its own net would leave a gap under the spacing rule
+# (TM1.b found 1.12 um in run chip-signoff-02), so such an end is drawn on to join that strap.
+proc join_own_net {piece net layer side} {
+  lassign $piece x1 y1 x2 y2
+  set gap [ord::microns_to_dbu 5.0]
+  set along_x [expr {$side in {north south}}]
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$along_x} {
+        if {[$shape yMax] <= $y1 || [$shape yMin] >= $y2} continue
+        if {[$shape xMax] < $x1 && [$shape xMax] + $gap > $x1} { set x1 [$shape xMin] }
+        if {[$shape xMin] > $x2 && [$shape xMin] - $gap < $x2} { set x2 [$shape xMax] }
+      } else {
+        if {[$shape xMax] <= $x1 || [$shape xMin] >= $x2} continue
+        if {[$shape yMax] < $y1 && [$shape yMax] + $gap > $y1} { set y1 [$shape yMin] }
+        if {[$shape yMin] > $y2 && [$shape yMin] - $gap < $y2} { set y2 [$shape yMax] }
+      }
+    }
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { set net VDD; set pin vdd; set pin_layer TopMetal2 }
@@ -196,6 +221,7 @@ foreach inst [$block getInsts] {
   }
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   foreach piece [clear_of_other_net $box [expr {$net eq "VDD" ? "VSS" : "VDD"}] $strap_layer $side] {
+    set piece [join_own_net $piece $net $strap_layer $side]
     odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $strap_layer] {*}$piece STRIPE
     puts "pad strap $net $side [$inst getName] $strap_layer [lmap value $piece {ord::dbu_to_microns $value}]"
   }
