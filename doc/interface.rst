@@ -251,8 +251,93 @@ A match copies length bytes starting offset bytes back, one byte at a time, so a
 codes are ``00``, ``01``, ``10`` for 2, 3, 4; ``1100``, ``1101``, ``1110`` for 5, 6, 7; and for 8 or more, ``1111``
 followed by one ``1111`` for each full 15 of (length - 8) and a last nibble holding the remainder. The decoder's history
 is the same 2,048 bytes, so a frame decodes correctly if and only if every match lies within the bytes that both sides
-hold. The encoder's choice of matches is free and is not part of this interface: a testbench checks that each frame
-decodes to its payload, not which tokens were chosen.
+hold. The tokens that the chip chooses are given in section Token choice.
+
+Token choice
+------------
+
+The engine chooses its tokens with two searches that run side by side over the payload: a window matcher over the W
+newest bytes, W being the ``WINDOW`` register, and a hash search of the whole history through a head table of 512
+entries. The payload passes the engine at one byte per ``core_clk`` cycle, so the rules below count cycles in bytes.
+A frame's stream is then fully determined by its payload, its DLCI's history, the number of bytes since the DLCI's
+last reset, and the head table at the frame's start.
+
+The bytes since a DLCI's last reset are numbered from 0 over all its frames. Byte n lies at position n mod 2,048, the
+fill is the number of history bytes that a byte can reach back to (at most 2,048), and the distance from one byte back
+to another is the difference of their positions modulo 2,048.
+
+Hash search
+~~~~~~~~~~~
+
+The hash of the three bytes a, b and c that start at a byte is 9 bits wide:
+
+.. code-block:: text
+
+   hash = (a << 1) ^ ((b & 0x0F) << 5) ^ (b >> 3) ^ c
+
+Every payload byte but the frame's last two reads the head table entry of its hash and then writes its own position
+into that entry, with the valid bit set. The entry that a byte reads gives its candidate if it is valid and its
+distance is at least W and no more than the fill. The entry was written by the latest earlier byte with the same hash,
+which may lie in an earlier frame, or more than 2,048 bytes back, where the candidate names a newer byte.
+
+A candidate needs the history word that holds its position (four bytes from a position that is a multiple of 4), and
+the next word too when its position is not a multiple of 4. The history has one read port, which makes one read a
+cycle. The candidate of byte p has the five cycles in which the hash run compares bytes p - 8 to p - 4. In each cycle
+the port serves, in this order:
+
+1. the hash run's continuation read, which the run makes in the cycle in which it starts at a source position that
+   is a multiple of 4, and in each cycle in which its source moves on to such a position;
+2. the oldest candidate still short of a word, the word that holds its position first. In its fifth cycle a
+   candidate that still needs both words is passed over.
+
+A candidate without all its words after its fifth cycle is dropped. A read is not made in a cycle in which the engine
+writes the word it addresses: a continuation read lost this way ends the run at its next word, and a candidate read
+waits for the next cycle.
+
+While a hash run is active, each byte is compared with its source, the byte that lies the run's distance back, and the
+run goes on while they are equal. At a byte where the run does not go on, or none is active, the byte's candidate
+starts a new run at that byte if it was not dropped and its byte equals this byte. Only that one byte is compared
+when the run starts.
+
+Window matcher and tokens
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window matcher keeps a set S of offsets from 1 to W, which is empty at the frame's start. At each byte, let E be
+the offsets no larger than the fill whose byte, that many bytes back, equals this byte. If some offset of S is in E, S
+keeps only those offsets and the window match goes on. Otherwise S starts again as E.
+
+A token starts at the first byte that the token before it does not cover. It takes the window as a source if S is not
+empty after that byte, and the hash run if a run goes on at that byte or starts there. The token then covers each
+following byte at which a source that it took goes on, and gives up each source that does not go on. It ends at the
+first byte at which none of its sources goes on, or at the frame's end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Token
+     - Chosen as
+   * - literal
+     - a token that covers one byte
+   * - match length
+     - the bytes that a token of two bytes or more covers; no match is shorter than 2 or runs past the frame's end
+   * - match offset
+     - the lowest offset in S after the token's last byte if the window lasted to the end, else the hash run's distance
+   * - offset code
+     - the 7-bit form for offsets up to 127, else the 11-bit form
+
+The longer of the two searches therefore wins, the window on a tie, and among window offsets of the same length the
+lowest. A token that starts inside a window match takes S as it stands, which holds only the offsets that have matched
+since S last started again.
+
+Head table after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head table is emptied when a context with a reset pending is loaded into a slot. A frame with R = 1 whose context
+stayed in its slot (the DLCI's previous frame still active or draining), or was already loading when the request
+arrived, starts with the table that the DLCI's earlier frames left. After a core-side reset, a DLCI that was held in
+a slot may start with entries of the interrupted compression or load, which cannot be known at the pins. Such entries
+can only give candidates within the new history, so the frame still decodes, but its tokens depend on the slot's
+timing. Outside these cases every compressed frame can be predicted bit for bit.
 
 Context memory
 --------------

@@ -214,6 +214,7 @@ class bench_helpers;
       fail("STATUS shows OVERRUN");
     if (values[REG_WINDOW] < 64 || values[REG_WINDOW] > 192)
       fail($sformatf("WINDOW %0d is outside 64 to 192", values[REG_WINDOW]));
+    board.window = values[REG_WINDOW];
 
     for (int i = REG_RX_FRAMES; i <= REG_OUT_BYTES; i++) begin
       if (i == REG_RX_FRAMES && board.frame_reset_seen)
@@ -268,6 +269,7 @@ class bench_helpers;
     wait_idle();
     #1000.0;
     check_counters();
+    board.check_token_choice();
     check_dlci_states();
     check_calibration($realtime);
     calibration_due = 0;

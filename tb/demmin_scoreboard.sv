@@ -21,6 +21,57 @@ package demmin_scoreboard_pkg;
   localparam realtime COMMAND_TIME = 2000.0;
   localparam realtime FRAME_RESET_WINDOW = 2600.0;
 
+  // Frames for the token choice check, in the order they came out, with the events that
+  // leave a DLCI's head table unknown
+  localparam int JOB_FRAME = 0;
+  localparam int JOB_UNKNOWN = 1;
+  localparam int JOB_CHIP_RESET = 2;
+
+  // A DLCI may stand in up to this many head tables before the check gives it up
+  localparam int TABLE_CHOICES = 4;
+
+  class token_job;
+    int        kind;
+    int        dlci;
+    int        id;
+    bit        acknowledged;
+    byte_queue payload;
+    byte_queue stream;
+    lzs_stats  stats;
+
+    function new(int job_kind, int job_dlci);
+      kind = job_kind;
+      dlci = job_dlci;
+      id = 0;
+      acknowledged = 0;
+    endfunction
+  endclass
+
+  // What the reference encoder knows of one DLCI. A frame with R = 1 starts with an empty head
+  // table if its context was loaded, and with the table of the DLCI's last frame if the
+  // context stayed in its slot, so each is kept until a frame rules it out. After a core-side
+  // reset or a lost frame the table may hold entries that no frame here wrote, and a mismatch
+  // is then no fault.
+  class token_context;
+    lzs_history history;
+    bit         history_known;
+    head_table  tables[$];
+    bit         table_unknown;
+
+    function new();
+      history = new;
+      history_known = 0;
+      table_unknown = 0;
+    endfunction
+
+    function void add_table(head_table table_choice);
+      foreach (tables[i])
+        if (tables[i].same(table_choice))
+          return;
+      tables.push_back(table_choice);
+    endfunction
+  endclass
+
   class chip_scoreboard extends bench_observer;
     dlci_model models [1024];
     bit        used [1024];
@@ -41,6 +92,8 @@ package demmin_scoreboard_pkg;
     lzs_stats  frame_tokens [int];
     bit        verbose;
     realtime   core_period;
+    int        window;
+    token_job  token_jobs[$];
 
     frame_source source;
 
@@ -62,6 +115,7 @@ package demmin_scoreboard_pkg;
       overrun_allowed = 0;
       verbose = 0;
       core_period = 10.0;
+      window = 0;
       chip_reset();
     endfunction
 
@@ -82,6 +136,7 @@ package demmin_scoreboard_pkg;
       last_core_reset = -NEVER;
       last_soft_reset = -NEVER;
       chip_ready_known = 0;
+      push_job(JOB_CHIP_RESET, -1);
     endfunction
 
     // Every DLCI that may sit in a context slot gets R = 1 allowed on its next frame: those
@@ -100,6 +155,7 @@ package demmin_scoreboard_pkg;
         if (candidates[i] >= 0) begin
           models[candidates[i]].reset_may = 1;
           models[candidates[i]].reset_may_since = load_time;
+          push_job(JOB_UNKNOWN, candidates[i]);
         end
       core_reset_seen = 1;
       chip_ready_known = 0;
@@ -254,6 +310,8 @@ package demmin_scoreboard_pkg;
             repeat (definite + count)
               void'(candidate.events.pop_front());
             models[dlci] = candidate;
+            if (!verdict.copied)
+              note_token_job(dlci, sent, received, verdict);
             tally[REG_RX_FRAMES]++;
             if (verdict.copied) begin
               tally[REG_PASS_FRAMES]++;
@@ -281,11 +339,140 @@ package demmin_scoreboard_pkg;
           void'(base.events.pop_front());
         base.lost_sync = 1;
         models[dlci] = base;
+        push_job(JOB_UNKNOWN, dlci);
       end
       if (maybe.size() != 0)
         reason = $sformatf("%s; with the %0d commands in flight applied: %s", reason, maybe.size(),
                            other_reason);
       return reason;
+    endfunction
+
+    function void push_job(int kind, int dlci);
+      token_job job = new(kind, dlci);
+      token_jobs.push_back(job);
+    endfunction
+
+    function void note_token_job(int dlci, frame_item sent, frame_item received,
+                                 frame_verdict verdict);
+      token_job job;
+      if (!verdict.decoded) begin
+        push_job(JOB_UNKNOWN, dlci);
+        return;
+      end
+      job = new(JOB_FRAME, dlci);
+      job.id = sent.id;
+      job.acknowledged = verdict.acknowledged;
+      job.payload = sent.data[2:$];
+      job.stream = received.data[6:$];
+      job.stats = verdict.stats;
+      token_jobs.push_back(job);
+    endfunction
+
+    function string received_token(token_job job, int index);
+      if (index >= job.stats.token_length.size())
+        return "nothing";
+      if (job.stats.token_offset[index] == 0)
+        return $sformatf("literal %02x", job.payload[job.stats.token_first[index]]);
+      return $sformatf("match offset %0d length %0d", job.stats.token_offset[index],
+                       job.stats.token_length[index]);
+    endfunction
+
+    // Every compressed frame whose DLCI state is known must be, bit for bit, the reference
+    // encoder's stream for it.
+    function void check_token_choice();
+      token_context contexts [int];
+      token_context state;
+      head_table    choices[$];
+      head_table    matched[$];
+      head_table    attempt;
+      token_list    tokens;
+      token_list    first_tokens;
+      byte_queue    stream;
+      int           compared = 0;
+      int           doubtful = 0;
+      int           skipped = 0;
+      int           excused = 0;
+      int           differ;
+      head_table    empty;
+
+      if (window < 64 || window > 192 || window % 16 != 0) begin
+        fail($sformatf("token choice not checked: WINDOW read as %0d", window));
+        return;
+      end
+      foreach (token_jobs[j]) begin
+        case (token_jobs[j].kind)
+          JOB_CHIP_RESET: contexts.delete();
+          JOB_UNKNOWN: begin
+            if (!contexts.exists(token_jobs[j].dlci))
+              contexts[token_jobs[j].dlci] = new;
+            contexts[token_jobs[j].dlci].history_known = 0;
+            contexts[token_jobs[j].dlci].table_unknown = 1;
+          end
+          default: begin
+            if (!contexts.exists(token_jobs[j].dlci))
+              contexts[token_jobs[j].dlci] = new;
+            state = contexts[token_jobs[j].dlci];
+            if (token_jobs[j].acknowledged) begin
+              state.history.clear();
+              state.history_known = 1;
+              choices = state.tables;
+              empty = new;
+              state.tables.delete();
+              state.add_table(empty);
+              foreach (choices[c])
+                state.add_table(choices[c]);
+            end
+            if (!state.history_known || state.tables.size() == 0) begin
+              state.tables.delete();
+              state.table_unknown = 1;
+              skipped++;
+              continue;
+            end
+
+            matched.delete();
+            choices.delete();
+            foreach (state.tables[c]) begin
+              attempt = state.tables[c].copy();
+              tokens = lzs_reference::choose(token_jobs[j].payload, state.history, attempt, window);
+              stream = lzs_reference::encode(tokens);
+              if (c == 0)
+                first_tokens = tokens;
+              if (first_difference(stream, token_jobs[j].stream) < 0)
+                matched.push_back(attempt);
+              choices.push_back(attempt);
+            end
+            compared++;
+            if (state.table_unknown)
+              doubtful++;
+            if (matched.size() == 0) begin
+              if (state.table_unknown) begin
+                excused++;
+              end else begin
+                differ = 0;
+                while (differ < first_tokens.length.size() && differ < token_jobs[j].stats.token_length.size()
+                       && received_token(token_jobs[j], differ) == first_tokens.describe(differ))
+                  differ++;
+                fail($sformatf("frame %0d (DLCI %0d, %0d bytes): token %0d at byte %0d is %s, the reference encoder's is %s",
+                               token_jobs[j].id, token_jobs[j].dlci, token_jobs[j].payload.size(), differ,
+                               differ < token_jobs[j].stats.token_first.size() ? token_jobs[j].stats.token_first[differ] : -1,
+                               received_token(token_jobs[j], differ), first_tokens.describe(differ)));
+              end
+              matched = choices;
+            end
+            state.tables.delete();
+            foreach (matched[c])
+              state.add_table(matched[c]);
+            if (state.tables.size() > TABLE_CHOICES) begin
+              state.tables = state.tables[0:TABLE_CHOICES - 1];
+              state.table_unknown = 1;
+            end
+            foreach (token_jobs[j].payload[i])
+              state.history.push(token_jobs[j].payload[i]);
+          end
+        endcase
+      end
+      $display("token choice: %0d frames compared with the reference encoder, %0d of them with a head table in doubt (%0d of those differ), %0d not compared",
+               compared, doubtful, excused, skipped);
     endfunction
 
     virtual function void check_output(frame_item received);

@@ -422,6 +422,294 @@ package demmin_tb_pkg;
     return "";
   endfunction
 
+  // Reference encoder, with the engine's token choice (interface, section Token choice)
+
+  localparam int HASH_ENTRIES = 512;
+
+  // Head table of one DLCI: the position of the last byte that wrote each entry
+  class head_table;
+    bit        valid [HASH_ENTRIES];
+    bit [10:0] position [HASH_ENTRIES];
+
+    function head_table copy();
+      head_table other = new;
+      other.valid = valid;
+      other.position = position;
+      return other;
+    endfunction
+
+    function bit same(head_table other);
+      for (int i = 0; i < HASH_ENTRIES; i++)
+        if (valid[i] != other.valid[i] || (valid[i] && position[i] != other.position[i]))
+          return 0;
+      return 1;
+    endfunction
+  endclass
+
+  // Tokens of one frame; a literal has length 1 and its byte as value
+  class token_list;
+    int length[$];
+    int value[$];
+
+    function string describe(int index);
+      if (index >= length.size())
+        return "nothing";
+      if (length[index] == 1)
+        return $sformatf("literal %02x", value[index]);
+      return $sformatf("match offset %0d length %0d", value[index], length[index]);
+    endfunction
+  endclass
+
+  class lzs_reference;
+    static function int hash3(byte unsigned first, byte unsigned second, byte unsigned third);
+      return ((int'(first) << 1) ^ ((int'(second) & 15) << 5) ^ (int'(second) >> 3) ^ int'(third)) & 511;
+    endfunction
+
+    // The tokens of payload against history, the DLCI's bytes since its last reset. heads is
+    // the table at the frame's start and is left as the frame leaves it. Each cycle of the
+    // engine is one payload byte, as the input buffer feeds it.
+    static function token_list choose(byte_queue payload, lzs_history history, head_table heads,
+                                      int window);
+      token_list result = new;
+      int count = payload.size();
+      int fill = history.total > 2048 ? 2048 : int'(history.total);
+      int start = int'(history.total % 2048);
+      byte unsigned data[];
+      int distance[];
+      int need[];
+      bit survived[];
+      bit run_continue[];
+      bit run_any[];
+      int run_offset_before[];
+      bit        run_active;
+      int        run_offset;
+      int        source;
+      bit        word_missing;
+      int        request;
+      int        write_word;
+      int        index;
+      int        gap;
+      int        word;
+      bit        second;
+      bit        extend;
+      bit        begin_run;
+      bit [255:0] vector;
+      bit [255:0] last_vector;
+      bit [255:0] equal;
+      bit [255:0] alive;
+      bit        restart;
+      bit        active;
+      bit        window_live;
+      bit        run_live;
+      int        length;
+      int        first;
+      int        reach;
+      int        lowest;
+
+      // history bytes, then the payload, from index fill on
+      data = new[fill + count];
+      for (int i = 0; i < fill; i++)
+        data[i] = history.back(fill - i);
+      for (int i = 0; i < count; i++)
+        data[fill + i] = payload[i];
+
+      // hash candidates, and the frame's head entries
+      distance = new[count];
+      need = new[count];
+      survived = new[count];
+      for (int i = 0; i < count; i++) begin
+        distance[i] = -1;
+        need[i] = 0;
+        survived[i] = 0;
+      end
+      for (int i = 0; i + 2 < count; i++) begin
+        index = hash3(payload[i], payload[i + 1], payload[i + 2]);
+        if (heads.valid[index]) begin
+          gap = (start + i - int'(heads.position[index]) + 2048) % 2048;
+          if (gap >= window && gap <= (fill + i > 2048 ? 2048 : fill + i)) begin
+            distance[i] = gap;
+            need[i] = ((start + i - gap + 2048) % 4 != 0) ? 3 : 1;
+          end
+        end
+        heads.valid[index] = 1;
+        heads.position[index] = 11'((start + i) % 2048);
+      end
+
+      // candidate reads and the hash run, which share the history read port
+      run_continue = new[count + 1];
+      run_any = new[count + 1];
+      run_offset_before = new[count + 1];
+      run_active = 0;
+      run_offset = 0;
+      source = 0;
+      word_missing = 0;
+      for (int cycle = 0; cycle < count + 14; cycle++) begin
+        request = -1;
+        index = cycle - 13;
+        if (index >= 0 && index < count) begin
+          extend = 0;
+          if (run_active) begin
+            source++;
+            extend = !((start + source + 2048) % 4 == 0 && word_missing)
+                     && data[fill + source] == payload[index];
+          end
+          begin_run = 0;
+          if (!extend && survived[index])
+            begin_run = data[fill + index - distance[index]] == payload[index];
+          run_continue[index] = extend;
+          run_any[index] = extend || begin_run;
+          run_offset_before[index] = run_offset;
+          if (extend) begin
+            if ((start + source + 2048) % 4 == 0)
+              request = (((start + source + 2048) % 2048) / 4 + 1) % 512;
+          end else if (begin_run) begin
+            run_active = 1;
+            run_offset = distance[index];
+            source = index - run_offset;
+            word_missing = 0;
+            if ((start + source + 2048) % 4 == 0)
+              request = (((start + source + 2048) % 2048) / 4 + 1) % 512;
+          end else begin
+            run_active = 0;
+          end
+        end else if (index == count) begin
+          run_active = 0;
+          run_offset_before[count] = run_offset;
+        end
+
+        write_word = (cycle - 14 >= 0 && cycle - 14 < count) ? ((start + cycle - 14) % 2048) / 4 : -1;
+        if (request >= 0) begin
+          word_missing = request == write_word;
+        end else begin
+          for (int stage = 9; stage >= 5; stage--) begin
+            index = cycle - stage;
+            if (index < 0 || index >= count || need[index] == 0)
+              continue;
+            if (need[index] == 3 && stage == 9)
+              continue;
+            second = !need[index][0];
+            word = ((((start + index - distance[index] + 2048) % 2048) / 4) + int'(second)) % 512;
+            if (word != write_word)
+              need[index] = need[index] & (second ? 1 : 2);
+            break;
+          end
+        end
+
+        index = cycle - 9;
+        if (index >= 0 && index < count && distance[index] >= 0 && need[index] == 0)
+          survived[index] = 1;
+      end
+
+      // window matcher and decision, byte by byte
+      vector = '0;
+      active = 0;
+      window_live = 0;
+      run_live = 0;
+      length = 0;
+      first = 0;
+      for (int i = 0; i <= count; i++) begin
+        last_vector = vector;
+        if (i < count) begin
+          equal = '0;
+          reach = fill + i < window ? fill + i : window;
+          for (int offset = 1; offset <= reach; offset++)
+            equal[offset - 1] = data[fill + i - offset] == payload[i];
+          alive = vector & equal;
+          restart = alive == '0;
+          vector = restart ? equal : alive;
+          if (active && ((window_live && !restart) || (run_live && run_continue[i]))) begin
+            window_live = window_live && !restart;
+            run_live = run_live && run_continue[i];
+            length++;
+            continue;
+          end
+        end
+        if (active) begin
+          result.length.push_back(length);
+          if (length == 1) begin
+            result.value.push_back(first);
+          end else if (window_live) begin
+            lowest = 0;
+            while (lowest < 255 && !last_vector[lowest])
+              lowest++;
+            result.value.push_back(lowest + 1);
+          end else begin
+            result.value.push_back(run_offset_before[i]);
+          end
+        end
+        if (i < count) begin
+          active = 1;
+          window_live = vector != '0;
+          run_live = run_any[i];
+          length = 1;
+          first = payload[i];
+        end
+      end
+      return result;
+    endfunction
+
+    // LZS bits of the tokens, closed by the end marker and padded to a byte
+    static function byte_queue encode(token_list tokens);
+      byte_queue stream;
+      int unsigned held = 0;
+      int held_bits = 0;
+      int rest;
+      int pieces[$];
+      int widths[$];
+      foreach (tokens.length[t]) begin
+        pieces.delete();
+        widths.delete();
+        if (tokens.length[t] == 1) begin
+          pieces.push_back(tokens.value[t]);
+          widths.push_back(9);
+        end else begin
+          if (tokens.value[t] < 128) begin
+            pieces.push_back(12'h180 | tokens.value[t]);
+            widths.push_back(9);
+          end else begin
+            pieces.push_back(13'h1000 | tokens.value[t]);
+            widths.push_back(13);
+          end
+          if (tokens.length[t] <= 4) begin
+            pieces.push_back(tokens.length[t] - 2);
+            widths.push_back(2);
+          end else if (tokens.length[t] <= 7) begin
+            pieces.push_back(12 + tokens.length[t] - 5);
+            widths.push_back(4);
+          end else begin
+            pieces.push_back(15);
+            widths.push_back(4);
+            rest = tokens.length[t] - 8;
+            while (rest >= 15) begin
+              pieces.push_back(15);
+              widths.push_back(4);
+              rest -= 15;
+            end
+            pieces.push_back(rest);
+            widths.push_back(4);
+          end
+        end
+        foreach (pieces[p]) begin
+          held = (held << widths[p]) | pieces[p];
+          held_bits += widths[p];
+          while (held_bits >= 8) begin
+            held_bits -= 8;
+            stream.push_back(byte'(held >> held_bits));
+          end
+        end
+      end
+      held = (held << 9) | 9'h180;
+      held_bits += 9;
+      while (held_bits >= 8) begin
+        held_bits -= 8;
+        stream.push_back(byte'(held >> held_bits));
+      end
+      if (held_bits > 0)
+        stream.push_back(byte'(held << (8 - held_bits)));
+      return stream;
+    endfunction
+  endclass
+
   // Ring commands
 
   localparam int OP_NOP = 0;
@@ -530,10 +818,12 @@ package demmin_tb_pkg;
     bit acknowledged;
     int payload_bytes;
     int stream_bytes;
+    bit decoded;
     lzs_stats stats;
 
     function new();
       reason = "";
+      decoded = 0;
       copied = 0;
       acknowledged = 0;
       payload_bytes = 0;
@@ -631,6 +921,7 @@ package demmin_tb_pkg;
                                      sent.data[i + 2]);
           return verdict;
         end
+      verdict.decoded = 1;
     end
 
     model.next_seq = (sequence_number + 1) % 256;
