@@ -61,3 +61,85 @@ bench: $(BENCH_SIM)
 	  fi; \
 	done; \
 	exit $$failed
+
+# Reset and crossing runs (tb/reset_runs.svh). Both builds see the handshake edges inside the
+# chip (RESET_PROBES); the second also gives every synchronizer bit a random extra destination
+# cycle, seeded per run by +verilator+seed+N.
+RESET_BUILD := $(BUILD)/bench_resets
+RESET_SIM := $(RESET_BUILD)/obj/Vdemmin_tb
+SYNC_BUILD := $(BUILD)/bench_sync
+SYNC_SIM := $(SYNC_BUILD)/obj/Vdemmin_tb
+
+$(BENCH_SIM): tb/reset_runs.svh
+
+$(RESET_SIM): $(BENCH_TB) $(BENCH_INC) tb/reset_runs.svh $(BENCH_RTL)
+	mkdir -p $(RESET_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRESET_PROBES \
+	  --top-module demmin_tb -Itb -Irtl/lib --Mdir $(RESET_BUILD)/obj -o Vdemmin_tb \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(RESET_BUILD)/build.log 2>&1 || \
+	  { tail -n 20 $(RESET_BUILD)/build.log; exit 1; }
+
+$(SYNC_SIM): $(BENCH_TB) $(BENCH_INC) tb/reset_runs.svh $(BENCH_RTL)
+	mkdir -p $(SYNC_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRESET_PROBES \
+	  -DSYNC_RANDOM_DELAY --top-module demmin_tb -Itb -Irtl/lib --Mdir $(SYNC_BUILD)/obj -o Vdemmin_tb \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(SYNC_BUILD)/build.log 2>&1 || \
+	  { tail -n 20 $(SYNC_BUILD)/build.log; exit 1; }
+
+# Runs as in BENCH_RUNS. The sweeps take a step (one start cycle in N) and a longer watchdog;
+# the short lists run in make test, the long ones behind bench-resets-long.
+RESET_RUNS_SHORT := test=reset_alone:board_delay_ns=4.1 \
+                    test=reset_minimum:board_delay_ns=7.7 \
+                    test=sweep_frame_reset:board_delay_ns=2.6
+SYNC_RUNS_SHORT := test=reset_alone:board_delay_ns=5.2:verilator+seed+1 \
+                   test=sweep_core_reset:step=2:board_delay_ns=6.1:watchdog_us=20000:verilator+seed+1 \
+                   test=sweep_chip_reset:step=3:board_delay_ns=9.3:watchdog_us=40000:verilator+seed+1
+RESET_RUNS_LONG := $(RESET_RUNS_SHORT) \
+                   test=reset_minimum:rounds=28:seed=2:board_delay_ns=1.4:watchdog_us=20000 \
+                   test=sweep_core_reset:board_delay_ns=6.1:watchdog_us=20000 \
+                   test=sweep_chip_reset:board_delay_ns=9.3:watchdog_us=40000
+SYNC_RUNS_LONG := $(foreach seed,1 2 3, \
+                    test=reset_alone:board_delay_ns=5.2:verilator+seed+$(seed) \
+                    test=reset_minimum:rounds=14:seed=$(seed):board_delay_ns=3.9:watchdog_us=20000:verilator+seed+$(seed) \
+                    test=sweep_frame_reset:board_delay_ns=8.4:watchdog_us=20000:verilator+seed+$(seed) \
+                    test=sweep_core_reset:board_delay_ns=6.1:watchdog_us=20000:verilator+seed+$(seed) \
+                    test=sweep_chip_reset:board_delay_ns=9.3:watchdog_us=40000:verilator+seed+$(seed) \
+                    test=frame_reset:board_delay_ns=5.8:verilator+seed+$(seed) \
+                    test=core_reset:board_delay_ns=9.1:verilator+seed+$(seed) \
+                    test=chip_reset:board_delay_ns=0.8:verilator+seed+$(seed) \
+                    test=random:seed=$(seed):board_delay_ns=6.7:verilator+seed+$(seed))
+
+# $(1) simulator, $(2) log folder, $(3) runs
+define reset_run_list
+	@failed=0; \
+	for run in $(3); do \
+	  args="+$${run//:/ +} +period_ns=$(BENCH_PERIOD)"; \
+	  log=$(2)/$${run//[:=+]/_}.log; \
+	  start=$$(date +%s.%N); \
+	  $(1) $$args > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    printf 'pass  %5.1f s  %s\n' $$seconds "$$args"; \
+	  else \
+	    printf 'FAIL  %5.1f s  %s  (%s)\n' $$seconds "$$args" $$log; \
+	    grep -m 3 'ERROR\|%Error' $$log | sed 's/^/      /'; \
+	    failed=1; \
+	  fi; \
+	  grep '^SWEEP' $$log | sed 's/^/      /'; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: bench-resets bench-resets-long bench-resets-build
+
+bench-resets-build:
+	$(MAKE) -j 2 $(RESET_SIM) $(SYNC_SIM)
+
+bench-resets: bench-resets-build
+	$(call reset_run_list,$(RESET_SIM),$(RESET_BUILD),$(RESET_RUNS_SHORT))
+	$(call reset_run_list,$(SYNC_SIM),$(SYNC_BUILD),$(SYNC_RUNS_SHORT))
+
+bench-resets-long: bench-resets-build
+	$(call reset_run_list,$(RESET_SIM),$(RESET_BUILD),$(RESET_RUNS_LONG))
+	$(call reset_run_list,$(SYNC_SIM),$(SYNC_BUILD),$(SYNC_RUNS_LONG))

@@ -2,6 +2,8 @@
 // A DLCI change with a full context swap costs about 31 us of simulated time, so the runs
 // change DLCI only where the case needs it.
 
+`include "reset_runs.svh"
+
 class chip_runs extends bench_helpers;
 
   // Helpers
@@ -890,7 +892,7 @@ class chip_runs extends bench_helpers;
       "chip_reset":     test_chip_reset();
       "board_delay":    test_board_delay();
       "random":         test_random();
-      default:          fail($sformatf("unknown run %s", name));
+      default:          run_reset_test(name);
     endcase
     finish_run();
   endtask
