@@ -154,11 +154,11 @@ Times are at the pins, against the rising edge of the reference clock pin, at th
    * - ``ring_out``
      - ``ring_clk``
      - 
-     - valid 40 ns after the edge at most
+     - output delay 40 ns (valid 60 ns after the edge at most)
    * - scan on ``fin_data``, ``fout_data``
      - ``core_clk`` (shift mode)
      - 2.0 / 10.0 ns
-     - valid 10 ns after the edge at most
+     - output delay 10 ns (valid 30 ns after the edge at most)
 
 Frame input
 -----------

@@ -4,6 +4,9 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_RUN ?= make-signoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status.txt
 
 # Our own checks, each a make target of mk/own_*.mk or mk/gds.mk, and each one's run on a broken input,
@@ -59,19 +62,21 @@ own-checks-fails: $(OWN_CHECKS_FAIL)
 CHIP_VIEW_RESULTS = $(BUILD)/demmin_chip/results/ihp-sg13g2/demmin_chip/base
 
 handoff: engine-views chip-finish chip-sealed-gds
-	@mkdir -p $(HANDOFF)/lzs_engine $(HANDOFF)/demmin_chip
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lzs_engine $(HANDOFF)/demmin_chip $(HANDOFF_LOGS)
 	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/lzs_engine/lzs_engine.gds
 	cp $(ENGINE_RESULTS)/lzs_engine.lef $(ENGINE_RESULTS)/lzs_engine_*.lib $(HANDOFF)/lzs_engine/
 	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/lzs_engine/lzs_engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/lzs_engine/lzs_engine.spef
 	cp $(ROOT)/constraints/lzs_engine.*.sdc $(HANDOFF)/lzs_engine/
 	cp $(CHIP_VIEW_RESULTS)/6_final_sealed.gds $(HANDOFF)/demmin_chip/demmin_chip.gds
 	cp $(CHIP_VIEW_RESULTS)/6_final.v $(HANDOFF)/demmin_chip/demmin_chip.v
-	cp $(CHIP_VIEW_RESULTS)/6_final.spef $(HANDOFF)/demmin_chip/demmin_chip.spef
 	cp $(ROOT)/constraints/demmin_chip.*.sdc $(HANDOFF)/demmin_chip/
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/lzs_engine/parasitics/$$corner.spef $(HANDOFF)/lzs_engine/lzs_engine_$$corner.spef && \
+	  cp $(SIGNOFF_OUT)/demmin_chip/parasitics/$$corner.spef $(HANDOFF)/demmin_chip/demmin_chip_$$corner.spef || exit 1; done
 	@for corner in fast typ slow; do \
 	  cd $(ROOT) && VIEW_CORNER=$$corner VIEW_RESULTS=$(CHIP_VIEW_RESULTS) VIEW_OUT=$(HANDOFF)/demmin_chip \
 	  ENGINE_VIEWS=$(ENGINE_RESULTS) PROJECT_ROOT=$(ROOT) \
-	  openroad -exit -no_init -threads 2 $(CHIP_FLOW)/views.tcl > $(HANDOFF)/demmin_chip/views_$$corner.log 2>&1 || \
-	  { tail -20 $(HANDOFF)/demmin_chip/views_$$corner.log; exit 1; }; done
-	@ls -l $(HANDOFF)/lzs_engine $(HANDOFF)/demmin_chip
+	  openroad -exit -no_init -threads 2 $(CHIP_FLOW)/views.tcl > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 || \
+	  { tail -20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; done
+	python3 $(ROOT)/scripts/handoff/manifest.py $(HANDOFF) --run $(HANDOFF_RUN) \
+	  --expect $(ROOT)/scripts/handoff/expected.txt --repository $(ROOT)
