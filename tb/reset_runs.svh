@@ -76,6 +76,15 @@
     end
   endfunction
 
+  // Bytes of the output frame at the head of the output buffer
+  function automatic int output_length();
+`ifdef RESET_PROBES
+    return int'(dut.u_core.u_out_buffer.tx_desc_length);
+`else
+    return 0;
+`endif
+  endfunction
+
 `ifdef RESET_PROBES
 
   // The sweeps time their resets against the request, sample and return edges of each
@@ -612,19 +621,43 @@ class reset_runs extends bench_helpers;
 
   int sweep_dlci = 50;
 
+  // The output commit is timed from fout_ready instead of from fin, because its request would
+  // otherwise come after three crossings and their jitter. The frame waits on fout until
+  // fout_ready is given back, and its request comes a fixed time plus one frame_clk cycle for
+  // each of its bytes later.
+  int held_bytes;
+
+  task hold_output(int length);
+    realtime start = $realtime;
+    board_framer.ready_percent = 0;
+    send_frame(sweep_dlci, text_payload(length));
+    while (board_framer.fout_valid_sampled !== 1'b1 && $realtime - start < 60000.0)
+      #10.0;
+    if (board_framer.fout_valid_sampled !== 1'b1)
+      abort_run("frame held on fout never came out");
+    held_bytes = output_length();
+  endtask
+
   task frame_delay(int crossing, int length, output realtime delay, output realtime handshake);
     realtime push_time;
     realtime start;
     bit seen;
     wait_idle();
     wait_ns(2000.0 + random_range(0, 1999) / 100.0);
+    if (crossing == CROSS_OUT_COMMIT)
+      hold_output(length);
     push_time = $realtime;
     request_armed[crossing] = 1;
-    send_frame(sweep_dlci, text_payload(length));
+    if (crossing == CROSS_OUT_COMMIT)
+      board_framer.ready_percent = 100;
+    else
+      send_frame(sweep_dlci, text_payload(length));
     wait_armed(crossing, 60000.0, seen);
     if (!seen)
       abort_run($sformatf("no %s request for a frame", crossing_names[crossing]));
     delay = armed_request[crossing] - push_time;
+    if (crossing == CROSS_OUT_COMMIT)
+      delay -= held_bytes * frame_period;
     start = $realtime;
     while (return_time[crossing] < armed_request[crossing] && $realtime - start < 10000.0)
       #1.0;
@@ -673,12 +706,19 @@ class reset_runs extends bench_helpers;
     post_at_edge(opcode, 0, ticket, load_time);
     if (opcode == OP_RESET_CORE)
       expect_resync(sweep_dlci, load_time);
+    if (crossing == CROSS_OUT_COMMIT)
+      hold_output(length);
     push_time = load_time + to_reset - offset * period - to_request;
+    if (crossing == CROSS_OUT_COMMIT)
+      push_time -= held_bytes * frame_period;
     placed = push_time > $realtime;
     if (placed)
       wait_ns(push_time - $realtime);
     request_armed[crossing] = 1;
-    send_frame(sweep_dlci, text_payload(length));
+    if (crossing == CROSS_OUT_COMMIT)
+      board_framer.ready_percent = 100;
+    else
+      send_frame(sweep_dlci, text_payload(length));
     complete_at_edge(ticket, opcode, load_time);
     wait_fall(net, falls, 1.0, seen);
     if (!seen)
@@ -687,6 +727,8 @@ class reset_runs extends bench_helpers;
     wait_ready();
     wait_armed(crossing, 20000.0, requested);
     measured = requested ? cycles(reset_fall[net] - armed_request[crossing], period) : -1000;
+    if (board.verbose)
+      $display("trial aimed at %0d reached %0d%s", offset, measured, placed ? "" : " (queued late)");
 
     // A frame-side reset loses the frame it cuts, and only a frame that it cut never reached
     // the input buffer.
@@ -737,12 +779,12 @@ class reset_runs extends bench_helpers;
           correction[l] += offset - measured > 0 ? 1 : (offset - measured < 0 ? -1 : 0);
       end
 
-    // Offsets that the first pass did not reach are aimed at again, each attempt moved by the
-    // error of the one before, since the crossings on the way add a cycle or two of jitter.
+    // Offsets that the first pass did not reach are aimed at again, each attempt moved a cycle
+    // towards them, since the crossings on the way add a cycle or two of jitter.
     if (sweep_step == 1)
       for (int offset = 0; offset <= last; offset++) begin
         int aim = offset;
-        for (int attempt = 0; attempt < 12 && !hits.exists(offset); attempt++) begin
+        for (int attempt = 0; attempt < 20 && !hits.exists(offset); attempt++) begin
           int l = attempt % lengths;
           soft_trial(opcode, crossing, base_length + l, to_reset, to_request[l], aim + correction[l],
                      measured, placed);
@@ -750,8 +792,10 @@ class reset_runs extends bench_helpers;
           if (!hits.exists(measured))
             hits[measured] = 0;
           hits[measured]++;
-          if (measured > -1000 && measured - offset < 4 && offset - measured < 4)
-            aim += offset - measured;
+          if (measured > -1000 && measured < offset)
+            aim++;
+          else if (measured > offset)
+            aim--;
         end
       end
 
