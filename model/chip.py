@@ -30,6 +30,7 @@ class DlciState:
     sequence: int = 0
     total: int = 0
     history: bytearray = field(default_factory=bytearray)
+    heads: list = field(default_factory=lambda: [None] * lzs.HASH_ENTRIES)
 
     @property
     def reset_pending(self):
@@ -173,10 +174,13 @@ class ChipModel:
             entry.sequence = 0
             entry.total = 0
             entry.history = bytearray()
+            # A trace has no slot timing, so the context is taken to be loaded, which empties the
+            # head table.
+            entry.heads = [None] * lzs.HASH_ENTRIES
             self.count("RESET_ACKS")
 
         history = bytes(entry.history)
-        stream = lzs.compress(payload, history)
+        stream = lzs.encode(lzs.choose_tokens(payload, history, entry.total, entry.heads, self.window))
         sequence = entry.sequence
         entry.sequence = (sequence + 1) & 0xFF
         entry.append(payload)
