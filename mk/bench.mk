@@ -86,16 +86,18 @@ $(SYNC_SIM): $(BENCH_TB) $(BENCH_INC) tb/reset_runs.svh $(BENCH_RTL)
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(SYNC_BUILD)/build.log 2>&1 || \
 	  { tail -n 20 $(SYNC_BUILD)/build.log; exit 1; }
 
-# Runs as in BENCH_RUNS. The sweeps take a step (one start cycle in N) and a longer watchdog;
-# the short lists run in make test, the long ones behind bench-resets-long.
+# Runs as in BENCH_RUNS. The sweeps take a step (one start cycle in N) and a longer watchdog.
+# make test runs the short list in the random-delay build only, and the full sweeps wait for
+# bench-resets-long.
 RESET_RUNS_SHORT := test=reset_alone:board_delay_ns=4.1 \
                     test=reset_minimum:board_delay_ns=7.7 \
-                    test=sweep_frame_reset:board_delay_ns=2.6
-SYNC_RUNS_SHORT := test=reset_alone:board_delay_ns=5.2:verilator+seed+1 \
-                   test=sweep_core_reset:step=2:board_delay_ns=6.1:watchdog_us=20000:verilator+seed+1 \
-                   test=sweep_chip_reset:step=3:board_delay_ns=9.3:watchdog_us=40000:verilator+seed+1
-RESET_RUNS_LONG := $(RESET_RUNS_SHORT) \
+                    test=sweep_frame_reset:board_delay_ns=2.6 \
+                    test=sweep_core_reset:step=2:board_delay_ns=6.1:watchdog_us=20000 \
+                    test=sweep_chip_reset:step=3:board_delay_ns=9.3:watchdog_us=40000
+SYNC_RUNS_SHORT := $(foreach run,$(RESET_RUNS_SHORT),$(run):verilator+seed+1)
+RESET_RUNS_LONG := test=reset_alone:board_delay_ns=4.1 \
                    test=reset_minimum:rounds=28:seed=2:board_delay_ns=1.4:watchdog_us=20000 \
+                   test=sweep_frame_reset:board_delay_ns=2.6 \
                    test=sweep_core_reset:board_delay_ns=6.1:watchdog_us=20000 \
                    test=sweep_chip_reset:board_delay_ns=9.3:watchdog_us=40000
 SYNC_RUNS_LONG := $(foreach seed,1 2 3, \
@@ -131,13 +133,18 @@ define reset_run_list
 	exit $$failed
 endef
 
-.PHONY: bench-resets bench-resets-long bench-resets-build
+.PHONY: bench-resets bench-resets-ci bench-resets-long bench-resets-build
+
+test: bench-resets-ci
 
 bench-resets-build:
 	$(MAKE) -j 2 $(RESET_SIM) $(SYNC_SIM)
 
 bench-resets: bench-resets-build
 	$(call reset_run_list,$(RESET_SIM),$(RESET_BUILD),$(RESET_RUNS_SHORT))
+	$(call reset_run_list,$(SYNC_SIM),$(SYNC_BUILD),$(SYNC_RUNS_SHORT))
+
+bench-resets-ci: $(SYNC_SIM)
 	$(call reset_run_list,$(SYNC_SIM),$(SYNC_BUILD),$(SYNC_RUNS_SHORT))
 
 bench-resets-long: bench-resets-build
