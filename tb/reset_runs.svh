@@ -93,61 +93,83 @@
 
   initial probes_built = 1;
 
-  always @(posedge dut.u_core.u_in_buffer.u_write_xfer.request or negedge dut.u_core.u_in_buffer.u_write_xfer.request)
+  always @(posedge dut.u_core.u_in_buffer.u_write_xfer.request
+           or negedge dut.u_core.u_in_buffer.u_write_xfer.request)
     note_request(CROSS_IN_DESC);
-  always @(posedge dut.u_core.u_in_buffer.u_write_xfer.acknowledge or negedge dut.u_core.u_in_buffer.u_write_xfer.acknowledge)
+  always @(posedge dut.u_core.u_in_buffer.u_write_xfer.acknowledge
+           or negedge dut.u_core.u_in_buffer.u_write_xfer.acknowledge)
     sample_time[CROSS_IN_DESC] = $realtime;
-  always @(posedge dut.u_core.u_in_buffer.u_write_xfer.acknowledge_sync or negedge dut.u_core.u_in_buffer.u_write_xfer.acknowledge_sync)
+  always @(posedge dut.u_core.u_in_buffer.u_write_xfer.acknowledge_sync
+           or negedge dut.u_core.u_in_buffer.u_write_xfer.acknowledge_sync)
     return_time[CROSS_IN_DESC] = $realtime;
 
-  always @(posedge dut.u_core.u_in_buffer.u_read_xfer.request or negedge dut.u_core.u_in_buffer.u_read_xfer.request)
+  always @(posedge dut.u_core.u_in_buffer.u_read_xfer.request
+           or negedge dut.u_core.u_in_buffer.u_read_xfer.request)
     note_request(CROSS_IN_COMMIT);
-  always @(posedge dut.u_core.u_in_buffer.u_read_xfer.acknowledge or negedge dut.u_core.u_in_buffer.u_read_xfer.acknowledge)
+  always @(posedge dut.u_core.u_in_buffer.u_read_xfer.acknowledge
+           or negedge dut.u_core.u_in_buffer.u_read_xfer.acknowledge)
     sample_time[CROSS_IN_COMMIT] = $realtime;
-  always @(posedge dut.u_core.u_in_buffer.u_read_xfer.acknowledge_sync or negedge dut.u_core.u_in_buffer.u_read_xfer.acknowledge_sync)
+  always @(posedge dut.u_core.u_in_buffer.u_read_xfer.acknowledge_sync
+           or negedge dut.u_core.u_in_buffer.u_read_xfer.acknowledge_sync)
     return_time[CROSS_IN_COMMIT] = $realtime;
 
-  always @(posedge dut.u_core.u_out_buffer.u_write_xfer.request or negedge dut.u_core.u_out_buffer.u_write_xfer.request)
+  always @(posedge dut.u_core.u_out_buffer.u_write_xfer.request
+           or negedge dut.u_core.u_out_buffer.u_write_xfer.request)
     note_request(CROSS_OUT_DESC);
-  always @(posedge dut.u_core.u_out_buffer.u_write_xfer.acknowledge or negedge dut.u_core.u_out_buffer.u_write_xfer.acknowledge)
+  always @(posedge dut.u_core.u_out_buffer.u_write_xfer.acknowledge
+           or negedge dut.u_core.u_out_buffer.u_write_xfer.acknowledge)
     sample_time[CROSS_OUT_DESC] = $realtime;
-  always @(posedge dut.u_core.u_out_buffer.u_write_xfer.acknowledge_sync or negedge dut.u_core.u_out_buffer.u_write_xfer.acknowledge_sync)
+  always @(posedge dut.u_core.u_out_buffer.u_write_xfer.acknowledge_sync
+           or negedge dut.u_core.u_out_buffer.u_write_xfer.acknowledge_sync)
     return_time[CROSS_OUT_DESC] = $realtime;
 
-  always @(posedge dut.u_core.u_out_buffer.u_read_xfer.request or negedge dut.u_core.u_out_buffer.u_read_xfer.request)
+  always @(posedge dut.u_core.u_out_buffer.u_read_xfer.request
+           or negedge dut.u_core.u_out_buffer.u_read_xfer.request)
     note_request(CROSS_OUT_COMMIT);
-  always @(posedge dut.u_core.u_out_buffer.u_read_xfer.acknowledge or negedge dut.u_core.u_out_buffer.u_read_xfer.acknowledge)
+  always @(posedge dut.u_core.u_out_buffer.u_read_xfer.acknowledge
+           or negedge dut.u_core.u_out_buffer.u_read_xfer.acknowledge)
     sample_time[CROSS_OUT_COMMIT] = $realtime;
-  always @(posedge dut.u_core.u_out_buffer.u_read_xfer.acknowledge_sync or negedge dut.u_core.u_out_buffer.u_read_xfer.acknowledge_sync)
+  always @(posedge dut.u_core.u_out_buffer.u_read_xfer.acknowledge_sync
+           or negedge dut.u_core.u_out_buffer.u_read_xfer.acknowledge_sync)
     return_time[CROSS_OUT_COMMIT] = $realtime;
 
   // A ring command has no acknowledge of its own; the ring side sees it finish in the status word.
-  always @(posedge dut.u_core.u_ring_if.command_toggle or negedge dut.u_core.u_ring_if.command_toggle)
+  always @(posedge dut.u_core.u_ring_if.command_toggle
+           or negedge dut.u_core.u_ring_if.command_toggle)
     note_request(CROSS_RING_COMMAND);
   always @(posedge dut.u_core.u_ring_if.command_seen or negedge dut.u_core.u_ring_if.command_seen)
     sample_time[CROSS_RING_COMMAND] = $realtime;
   always @(posedge dut.u_core.u_ring_if.status[29] or negedge dut.u_core.u_ring_if.status[29])
     return_time[CROSS_RING_COMMAND] = $realtime;
 
-  always @(posedge dut.u_core.u_ring_if.status_request or negedge dut.u_core.u_ring_if.status_request)
+  always @(posedge dut.u_core.u_ring_if.status_request
+           or negedge dut.u_core.u_ring_if.status_request)
     note_request(CROSS_RING_STATUS);
-  always @(posedge dut.u_core.u_ring_if.status_acknowledge or negedge dut.u_core.u_ring_if.status_acknowledge)
+  always @(posedge dut.u_core.u_ring_if.status_acknowledge
+           or negedge dut.u_core.u_ring_if.status_acknowledge)
     sample_time[CROSS_RING_STATUS] = $realtime;
-  always @(posedge dut.u_core.u_ring_if.status_acknowledge_sync or negedge dut.u_core.u_ring_if.status_acknowledge_sync)
+  always @(posedge dut.u_core.u_ring_if.status_acknowledge_sync
+           or negedge dut.u_core.u_ring_if.status_acknowledge_sync)
     return_time[CROSS_RING_STATUS] = $realtime;
 
-  always @(posedge dut.u_core.u_clock_reset.frame_request or negedge dut.u_core.u_clock_reset.frame_request)
+  always @(posedge dut.u_core.u_clock_reset.frame_request
+           or negedge dut.u_core.u_clock_reset.frame_request)
     note_request(CROSS_FRAME_RESET);
-  always @(posedge dut.u_core.u_clock_reset.frame_acknowledge or negedge dut.u_core.u_clock_reset.frame_acknowledge)
+  always @(posedge dut.u_core.u_clock_reset.frame_acknowledge
+           or negedge dut.u_core.u_clock_reset.frame_acknowledge)
     sample_time[CROSS_FRAME_RESET] = $realtime;
-  always @(posedge dut.u_core.u_clock_reset.frame_acknowledge_sync or negedge dut.u_core.u_clock_reset.frame_acknowledge_sync)
+  always @(posedge dut.u_core.u_clock_reset.frame_acknowledge_sync
+           or negedge dut.u_core.u_clock_reset.frame_acknowledge_sync)
     return_time[CROSS_FRAME_RESET] = $realtime;
 
-  always @(posedge dut.u_core.u_clock_reset.fb_request or negedge dut.u_core.u_clock_reset.fb_request)
+  always @(posedge dut.u_core.u_clock_reset.fb_request
+           or negedge dut.u_core.u_clock_reset.fb_request)
     note_request(CROSS_CORE_RESET);
-  always @(posedge dut.u_core.u_clock_reset.fb_acknowledge or negedge dut.u_core.u_clock_reset.fb_acknowledge)
+  always @(posedge dut.u_core.u_clock_reset.fb_acknowledge
+           or negedge dut.u_core.u_clock_reset.fb_acknowledge)
     sample_time[CROSS_CORE_RESET] = $realtime;
-  always @(posedge dut.u_core.u_clock_reset.fb_acknowledge_sync or negedge dut.u_core.u_clock_reset.fb_acknowledge_sync)
+  always @(posedge dut.u_core.u_clock_reset.fb_acknowledge_sync
+           or negedge dut.u_core.u_clock_reset.fb_acknowledge_sync)
     return_time[CROSS_CORE_RESET] = $realtime;
 
   logic [4:0] last_desc_write = 0;
@@ -912,8 +934,8 @@ class reset_runs extends bench_helpers;
         chip_trial(crossing, offset);
         trials++;
       end
-      $display("SWEEP rst_n over the %s: handshake %.1f ns, rst_n at 0 to %0d core_clk cycles after the request, %0d trials",
-               crossing_names[crossing], handshake, last, trials);
+      $display("SWEEP rst_n over the %s: handshake %.1f ns, rst_n at 0 to %0d core_clk cycles %s, %0d trials",
+               crossing_names[crossing], handshake, last, "after the request", trials);
     end
   endtask
 
