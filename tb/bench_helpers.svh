@@ -197,6 +197,50 @@ class bench_helpers;
     ring_command(opcode, address);
   endtask
 
+  // Hash search edges
+  // Two frames on a DLCI of their own place far copies that only a lookup the engine must not
+  // make can find: one at a byte whose hash equals that of the byte before it, whose head
+  // entry that byte is still writing, and one at the frame's second-to-last byte, which has
+  // no hash of its own. The token check at the end of the run finds any match taken there.
+
+  task hash_edges(int dlci);
+    byte unsigned filler = 8'h2E;
+    byte unsigned twin[4] = '{8'hC1, 8'hE1, 8'hB0, 8'h00};
+    byte unsigned ending[4] = '{8'h30, 8'h41, 8'h61, 8'h00};
+    byte_queue first;
+    byte_queue second;
+
+    // twin: bytes 0 to 2 and 1 to 3 share a hash; ending: 1 to 3 share one with 0 to 2
+    twin[3] = byte'(lzs_reference::hash3(twin[0], twin[1], twin[2]) ^ (int'(twin[1]) << 1)
+                    ^ ((int'(twin[2]) & 15) << 5) ^ (int'(twin[2]) >> 3));
+    ending[3] = byte'(lzs_reference::hash3(ending[0], ending[1], ending[2]) ^ (int'(ending[1]) << 1)
+                      ^ ((int'(ending[2]) & 15) << 5) ^ (int'(ending[2]) >> 3));
+    if (lzs_reference::hash3(twin[1], twin[2], twin[3]) != lzs_reference::hash3(twin[0], twin[1], twin[2])
+        || lzs_reference::hash3(ending[1], ending[2], ending[3])
+           != lzs_reference::hash3(ending[0], ending[1], ending[2]))
+      fail("hash edges: no byte completes the hash collision");
+
+    first = repeat_byte(filler, 600);
+    for (int i = 0; i < 3; i++) begin
+      first[100 + i] = ending[1 + i];
+      first[200 + i] = twin[1 + i];
+    end
+    for (int i = 0; i < 6; i++)
+      first[203 + i] = 8'h90 + i;
+    second = repeat_byte(filler, 303);
+    for (int i = 0; i < 4; i++)
+      second[50 + i] = twin[i];
+    for (int i = 0; i < 6; i++)
+      second[54 + i] = 8'h90 + i;
+    for (int i = 0; i < 3; i++)
+      second[300 + i] = ending[i];
+
+    ring_command(OP_ENABLE, dlci);
+    send_frame(dlci, first);
+    send_frame(dlci, second);
+    wait_idle();
+  endtask
+
   // End of a run
 
   task check_counters();

@@ -215,6 +215,7 @@ class chip_runs extends bench_helpers;
                      board.longest_output));
 
     far_repeats(30, 20);
+    hash_edges(40);
   endtask
 
   // Sequence numbers, history wrap and far offsets on one DLCI: 257 frames check every sequence
