@@ -278,7 +278,9 @@ The hash of the three bytes a, b and c that start at a byte is 9 bits wide:
 Every payload byte but the frame's last two reads the head table entry of its hash and then writes its own position
 into that entry, with the valid bit set. The entry that a byte reads gives its candidate if it is valid and its
 distance is at least W and no more than the fill. The entry was written by the latest earlier byte with the same hash,
-which may lie in an earlier frame, or more than 2,048 bytes back, where the candidate names a newer byte.
+which may lie in an earlier frame, or more than 2,048 bytes back, where the candidate names a newer byte. An entry
+that one of the four bytes before wrote is not read at all, which gives the same result, since its distance is below
+W.
 
 A candidate needs the history word that holds its position (four bytes from a position that is a multiple of 4), and
 the next word too when its position is not a multiple of 4. The history has one read port, which makes one read a
