@@ -39,6 +39,10 @@ set_timing_derate -late -net_delay 1.05
 # derived in the specification's board timing.
 set_input_transition -min 0.5 [all_inputs]
 set_input_transition -max 2.0 [all_inputs]
+# Clock pads get the sharper edge of a board clock driver: the input pad's falling delay grows with the
+# edge, and mem_clk's edge, which follows core_clk's falling edge, moves with it.
+set_input_transition -min 0.2 [get_ports {core_clk frame_clk mem_fb_clk ring_clk}]
+set_input_transition -max 1.0 [get_ports {core_clk frame_clk mem_fb_clk ring_clk}]
 set_load 10.0 [all_outputs]
 
 # Frame bus, system-synchronous on frame_clk

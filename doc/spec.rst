@@ -687,9 +687,17 @@ fast, 2.45 ns at typical and 3.75 ns at slow (``sg13g2_IOPadOut16mA``, interpola
 The bidirectional pads accept 2.5 ns at most on their pad pin (``max_transition``), and board drivers run at a
 nominal 3.3 V, not at the slow corner of our I/O supply. We therefore set the edge at 2.0 ns at most, about our pad's
 typical figure with margin to the pads' limit, and at 0.5 ns at least for a strong driver on a short trace. Both edges
-take the same figures. The board must keep every input edge within 0.5 to 2.0 ns (10 to 90%) at the pin, which the
-integration notes repeat. ``mem_fb_clk`` is the board's return of ``mem_clk``, whose own pad edge into the full 10 pF
-is slower than 2.0 ns at the slow corner, so the return branch needs a lighter load or a buffer on the board.
+take the same figures. The board must keep every data input edge within 0.5 to 2.0 ns (10 to 90%) at the pin, which
+the integration notes repeat.
+
+The four clock pads (``core_clk``, ``frame_clk``, ``mem_fb_clk``, ``ring_clk``) get 0.2 to 1.0 ns, the edge of a clock
+buffer or oscillator on a point-to-point trace. The input pad's falling delay grows with the edge (about 0.8 ns at a 0.12 ns
+edge, 1.2 ns at 1 ns and 2.2 ns at 2 ns into the 93 fF that the pad drives, slow corner), and ``mem_clk`` follows the falling edge of ``core_clk``. With
+2.0 ns on ``core_clk`` the ``mem_clk`` edge came about 1 ns later and the dq enables missed their 1.0 ns hold at the SRAM
+by up to 0.99 ns at slow (sign-off of the routed top of run chip-signoff-03, before its ECO). At 1.0 ns the table in
+External memory outputs loses 0.39 ns of hold, as derived there. ``mem_fb_clk`` is the board's return of ``mem_clk``,
+whose own pad edge into the full 10 pF is slower than 1.0 ns at every corner, so the return branch needs a buffer on the
+board.
 
 Read capture
 ~~~~~~~~~~~~

@@ -36,15 +36,19 @@ proc clock_detours {block keepout_um} {
     if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
     lassign [[$driver getInst] getLocation] dx dy
 
-    # loads that no monotone path reaches past the engine, grouped by the way round
+    # loads that no monotone path reaches past the engine, grouped by the way round. A tree buffer that
+    # the builder could not put inside the engine stands just outside its edge, so the test takes the
+    # engine's own outline and the keep-out only places the new buffers.
     set groups [dict create]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [$iterm getInst] eq $engine} continue
       lassign [[$iterm getInst] getLocation] lx ly
       set key ""
-      if {min($dx, $lx) >= $x_low && max($dx, $lx) <= $x_high && min($dy, $ly) < $y_low && max($dy, $ly) > $y_high} {
+      if {min($dx, $lx) >= [$box xMin] && max($dx, $lx) <= [$box xMax] && min($dy, $ly) < [$box yMin] &&
+          max($dy, $ly) > [$box yMax]} {
         set key [list x [detour_side $x_low $x_high $dx $lx] [expr {$dy < $ly ? "up" : "down"}]]
-      } elseif {min($dy, $ly) >= $y_low && max($dy, $ly) <= $y_high && min($dx, $lx) < $x_low && max($dx, $lx) > $x_high} {
+      } elseif {min($dy, $ly) >= [$box yMin] && max($dy, $ly) <= [$box yMax] && min($dx, $lx) < [$box xMin] &&
+                max($dx, $lx) > [$box xMax]} {
         set key [list y [detour_side $y_low $y_high $dy $ly] [expr {$dx < $lx ? "right" : "left"}]]
       }
       if {$key ne ""} {

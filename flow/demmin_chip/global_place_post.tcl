@@ -4,4 +4,5 @@
 # places only here. The memory output flops move to their pads first, and the scan chains are then
 # stitched by those places.
 source $::env(CHIP_FLOW)/pad_flops.tcl
+source $::env(CHIP_FLOW)/pad_buffers.tcl
 source $::env(CHIP_FLOW)/scan_stitch.tcl
