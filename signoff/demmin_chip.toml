@@ -91,6 +91,12 @@ modes = ["func"]
 reason = "rst_n asserts every domain at once and each domain releases it through its own reset_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the reset muxes take every flop's reset straight from the rst_n pad, so no patterns reset a flop; the tester holds rst_n still through shift and capture and changes it only between patterns"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ring_if.status_held", "u_core.u_ring_if.command_overrun", "u_core.u_ring_if.command_opcode", "u_core.u_ring_if.command_address"]
 to = ["u_core.u_ring_if.status", "u_core.u_ring_if.overrun_snapshot", "u_core.u_ring_if.opcode", "u_core.u_ring_if.address"]
@@ -114,11 +120,6 @@ from = ["u_core.u_mem_ctrl.g_dq_oe[*].enable_q", "u_core.u_mem_ctrl.mem_dq_q"]
 to = ["u_core.u_mem_rd_fifo.capture_q"]
 reason = "the dq pads' own drive returns through their input buffers; capture_q is written into the read FIFO only for read cycles, whose dq drivers the memory controller has turned off a cycle before"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_core.u_engine.scan_in"]
-reason = "scan path from a lockup latch into an engine chain; inside the engine scan_en = 0 holds the scan mux on its functional input, which the engine's Liberty view cannot show"
 
 [[crossing]]
 scheme = "static"
