@@ -112,13 +112,13 @@ of the constraints, and the DEMMIN-LZS pad list repeats them for every pad.
      -
      - 0 to 60 ns after the edge
 
-Every input pad must see an edge of at least 0.5 ns and at most 2.0 ns, 10 to 90%, at the pin. This holds for data and
-clock inputs alike, in functional and in test mode, and the constraints time the chip for exactly this range (the
-DEMMIN-LZS specification, section Board edges). A board driver into a long trace can be slower than 2.0 ns, so the
+Every data input pad must see an edge of at least 0.5 ns and at most 2.0 ns, 10 to 90%, at the pin, and the four clock
+pads (``core_clk``, ``frame_clk``, ``mem_fb_clk``, ``ring_clk``) an edge of 0.2 to 1.0 ns. This holds in functional and
+in test mode, and the constraints time the chip for exactly these ranges (the DEMMIN-LZS specification, section Board
+edges). A board driver into a long trace can be slower than 2.0 ns, so the
 SRAM's outputs on ``mem_dq``, the framer's outputs and ``frame_clk``, the ring master, the tester and the reset source
 must each be checked. ``mem_fb_clk`` needs particular care, because the chip's own ``mem_clk`` pad driving the full 10
-pF is slower than 2.0 ns at the slow corner. The return branch therefore needs a lighter load than the SRAM's clock
-pin and its trace, or a buffer on the board.
+pF is slower than 1.0 ns at every corner. The return branch therefore needs a clock buffer on the board.
 
 The frame bus is system-synchronous, so the framer and the chip must receive ``frame_clk`` with the same delay.
 
