@@ -73,7 +73,8 @@ chip's pins, so no chip-level test can catch them:
 The control survivors are as before. ``fill4`` and ``ones_phase`` without reset, the read tags without ``clear``
 and ``running`` stuck at 1 are all set again at a frame's start before any use. ``token_valid`` without reset
 matters only when a core-side reset lands on the cycle of a frame's end token. The engine reaches the random bar
-only with its unit bench, as before.
+only with its unit bench, as before: with it the engine's configuration gives 29 of 30 and 17 of 20 (run
+``engine_with_unit``), and the tool notes 83.3% and 75.0% for the chip bench alone, the figures above.
 
 The check costs little time: in two passes run back to back, the twelve runs took 17.6 and 21.2 s of CPU with it
 against 17.2 and 20.5 s without (the sign-off bench reported 16.7 s while the machine was loaded). The short reset runs of ``make bench-resets`` pass with the
