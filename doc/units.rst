@@ -210,6 +210,43 @@ A new byte enters the history only at the engine's decision stage, after every c
 needs the old byte at that position. The engine never reads an address of its active slot in the same cycle as it
 writes it, and it leaves two cycles between the last history write of one frame and the preload read of the next.
 
+A frame lasts from the cycle of ``ctl_start`` to the cycle of ``ctl_done``, in which ``ctl_busy`` is already 0. Outside
+a frame, and during ``rst_n``, the engine makes no slot access and holds ``in_ready``, ``out_valid``, ``ctl_busy`` and
+``ctl_done`` at 0. After the cycle in which ``in_ready`` follows the ``in_last`` byte, ``in_ready`` stays 0 to the
+frame's end. The engine reports the following with ``ctl_done``, f and p being ``ctl_fill`` and ``ctl_wpos``, or 0 for
+both with ``ctl_reset``, and n the payload bytes taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Compressed frame
+     - Copied frame
+   * - ``ctl_fill_out``
+     - f + n, at most 2,048
+     - f
+   * - ``ctl_wpos_out``
+     - (p + n) mod 2,048
+     - p
+   * - ``ctl_out_bytes``
+     - the bytes sent on ``out_``, header included
+     - ``ctl_header_bytes`` + n
+
+``out_`` sends the ``ctl_header_bytes`` bytes of ``ctl_header`` first, and a copied frame then sends its payload
+unchanged. A copied frame makes no slot access. A compressed frame makes these, in order:
+
+- With f above 0 it reads history words at consecutive addresses that end with the word of position p - 1, all
+  before ``in_ready`` first rises. With f = 0 it makes no read before then.
+- Payload byte k is written to the history at position (p + k) mod 2,048, in word position / 4, with the one mask bit
+  of lane position mod 4 and the byte in that lane, so there are n writes.
+- Each payload byte k but the last two writes the head table entry of its hash (DEMMIN-LZS interface, section Token
+  choice) with ``{1, 0000, (p + k) mod 2,048}``. A head table read is followed in the next cycle by the write of the same
+  entry, and no entry is read and written in one cycle.
+
+``hist_wr_addr``, ``hist_wr_data`` and ``hist_wr_mask`` change only in a cycle in which ``hist_wr_en`` is 1, so the
+history banks' write pins stay still between writes. The one exception is the first cycle of a reset that cuts a
+write short, in which they move while ``hist_wr_en`` is cleared.
+
 Ring commands
 -------------
 

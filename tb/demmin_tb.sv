@@ -1,6 +1,8 @@
 // Chip-level testbench of demmin_chip
 `timescale 1ns/1ps
 
+`include "engine_ports.svh"
+
 module demmin_tb;
   import demmin_tb_pkg::*;
   import demmin_scoreboard_pkg::*;

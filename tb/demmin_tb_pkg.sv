@@ -11,6 +11,10 @@ package demmin_tb_pkg;
   int error_count = 0;
   int error_limit = 20;
 
+  // frames that the engine's port checks saw to ctl_done
+  int engine_frames_checked = 0;
+  int engine_frames_copied = 0;
+
   function automatic void fail(string message);
     error_count++;
     $display("ERROR %.1f ns: %s", $realtime, message);
