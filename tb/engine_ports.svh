@@ -109,6 +109,7 @@ module engine_ports (
     int expect_fill;
     int expect_wpos;
     int n = payload.size();
+    string kind = passthrough ? " (copied)" : "";
 
     if (!payload_done)
       port_fail("ctl_done before the in_last byte was taken");
@@ -123,10 +124,10 @@ module engine_ports (
     end
     if (ctl_fill_out != expect_fill)
       port_fail($sformatf("ctl_fill_out %0d after %0d payload bytes from fill %0d%s, expected %0d",
-                          ctl_fill_out, n, fill, passthrough ? " (copied)" : "", expect_fill));
+                          ctl_fill_out, n, fill, kind, expect_fill));
     if (ctl_wpos_out != expect_wpos)
       port_fail($sformatf("ctl_wpos_out %0d after %0d payload bytes from position %0d%s, expected %0d",
-                          ctl_wpos_out, n, wpos, passthrough ? " (copied)" : "", expect_wpos));
+                          ctl_wpos_out, n, wpos, kind, expect_wpos));
     if (ctl_out_bytes != output_bytes.size())
       port_fail($sformatf("ctl_out_bytes %0d, out_ gave %0d bytes", ctl_out_bytes, output_bytes.size()));
     if (passthrough && output_bytes.size() != header_bytes + n)
@@ -171,6 +172,7 @@ module engine_ports (
   function automatic void check_slot();
     int position;
     int lane;
+    string kind = passthrough ? " (copied)" : "";
 
     if (hist_rd_en) begin
       reads_seen = 1;
@@ -190,8 +192,7 @@ module engine_ports (
     if (in_ready && !ready_seen) begin
       ready_seen = 1;
       if ((preload_reads != 0) != (!passthrough && fill != 0))
-        port_fail($sformatf("%0d preload reads with fill %0d%s", preload_reads, fill,
-                            passthrough ? " (copied)" : ""));
+        port_fail($sformatf("%0d preload reads with fill %0d%s", preload_reads, fill, kind));
       if (preload_reads != 0 && preload_last != ((wpos + 2047) % 2048) / 4)
         port_fail($sformatf("preload ends at word %0d, the newest byte %0d is in word %0d",
                             preload_last, (wpos + 2047) % 2048, ((wpos + 2047) % 2048) / 4));
