@@ -11,7 +11,8 @@ package demmin_tb_pkg;
   int error_count = 0;
   int error_limit = 20;
 
-  // frames that the engine's port checks saw to ctl_done
+  // engine port checks bound, and the frames they saw to ctl_done
+  int engine_ports_bound = 0;
   int engine_frames_checked = 0;
   int engine_frames_copied = 0;
 

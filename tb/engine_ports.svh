@@ -231,6 +231,8 @@ module engine_ports (
       port_fail($sformatf("head table entry %0d read and written in one cycle", head_rd_addr));
   endfunction
 
+  initial engine_ports_bound++;
+
   always @(negedge core_clk) begin
     cycle++;
 
