@@ -275,8 +275,7 @@ module engine_ports (
         if (ctl_start)
           port_fail("ctl_start while a frame is in progress");
         if (ctl_busy != (age >= 2 && !ctl_done))
-          port_fail($sformatf("ctl_busy %b in cycle %0d of the frame%s", ctl_busy, age,
-                              ctl_done ? ", with ctl_done" : ""));
+          port_fail($sformatf("ctl_busy %b in cycle %0d of the frame (ctl_done %b)", ctl_busy, age, ctl_done));
 
         if (in_valid && in_ready) begin
           if (payload_done)
