@@ -89,3 +89,57 @@ proc clock_detours {block keepout_um} {
   }
   puts "clock detours: $added buffers at the engine's corners, $moved loads moved behind them"
 }
+
+# Long clock nets
+# The builder cannot place a tree buffer inside the engine, so one that belongs there stands at its edge
+# and drives its leaves up to 1 mm away (205 ps of slew at typical on a frame_clk net in run
+# chip-signoff-03, before its ECO). Loads further than the given distance from their driver get a buffer of
+# their own at their centre.
+proc clock_long_nets {block far_um} {
+  set engine [$block findInst u_core/u_engine]
+  set box [$engine getBBox]
+  set far [ord::microns_to_dbu $far_um]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) > $far} {
+        lappend loads $iterm
+        incr sum_x $lx
+        incr sum_y $ly
+      }
+    }
+    if {[llength $loads] < 2} continue
+    set cx [expr {$sum_x / [llength $loads]}]
+    set cy [expr {$sum_y / [llength $loads]}]
+    if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} continue
+    set name "clkfar_${added}"
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "long clock nets: $added buffers at far load groups"
+}
