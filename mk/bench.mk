@@ -6,7 +6,7 @@ BENCH_SIM := $(BENCH_BUILD)/obj/Vdemmin_tb
 BENCH_RTL = $(sort $(wildcard rtl/lib/*.v rtl/engine/*.v rtl/core/*.v rtl/chip/*.v))
 BENCH_TB := tb/demmin_tb_pkg.sv tb/context_sram.sv tb/framer.sv tb/ring_master.sv \
             tb/demmin_scoreboard.sv tb/demmin_tb.sv
-BENCH_INC := tb/bench_helpers.svh tb/chip_runs.svh tb/engine_ports.svh
+BENCH_INC := tb/bench_helpers.svh tb/chip_runs.svh
 
 BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS = $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \

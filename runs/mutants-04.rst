@@ -107,3 +107,20 @@ The checks cost no time that we could measure: the twelve runs took 17.3 and 15.
 20.2 s without, in two passes on a loaded machine. They compare ``ctl_fill_out`` with the fill that the frame's own
 ``ctl_fill``, ``ctl_reset`` and payload give, not with the scoreboard's count of each DLCI's bytes. The fault shell
 was not committed.
+
+Withdrawn: the sign-off's design check refuses the bind
+-------------------------------------------------------
+
+The engine's full sign-off run on the same day failed its design check on these checks:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 5 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/engine_ports.svh:303 bind lzs_engine
+
+A bench may watch only the design's own pins, so the bound checks were taken out of the chip bench again
+(``tb/engine_ports.svh`` and its include removed). The rules they checked stay in the unit interfaces, section Engine
+ports. With the chip bench alone the engine is back at 25 of 30 random and 15 of 20 control mutants (run
+``mut_engine_exact2``), one short of the random bar that a release counts. Its normal sign-off, which counts the
+engine's unit bench as an extra bench, passes the bar (29 of 30 and 17 of 20). The five random survivors change
+nothing at the chip's pins, so no chip-level test can see them; the engine's own bench does.

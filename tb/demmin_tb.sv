@@ -1,7 +1,6 @@
 // Chip-level testbench of demmin_chip
 `timescale 1ns/1ps
 
-`include "engine_ports.svh"
 
 module demmin_tb;
   import demmin_tb_pkg::*;

@@ -12,9 +12,6 @@ package demmin_tb_pkg;
   int error_limit = 20;
 
   // engine port checks bound, and the frames they saw to ctl_done
-  int engine_ports_bound = 0;
-  int engine_frames_checked = 0;
-  int engine_frames_copied = 0;
 
   function automatic void fail(string message);
     error_count++;
