@@ -856,7 +856,3 @@ Changes after the freeze
      - sign-off of run chip-signoff-02: with the top's segments ahead of the engine, the paths from ``fin_data`` into
        each segment's first scan input (-5.95 ns) stood under the functional crossing bound, and the flow's rewiring of
        the engine's scan inputs kept equivalence from comparing the engine's inputs
-   * - ``sync_bit``: a simulation-only option (``SYNC_RANDOM_DELAY``) that gives each synchronized bit a random extra
-       destination cycle
-     - crossing tests, so that a word read before all its bits have settled shows in simulation; synthesis never
-       defines it, and the netlist is unchanged

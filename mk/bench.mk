@@ -79,11 +79,14 @@ $(RESET_SIM): $(BENCH_TB) $(BENCH_INC) tb/reset_runs.svh $(BENCH_RTL)
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(RESET_BUILD)/build.log 2>&1 || \
 	  { tail -n 20 $(RESET_BUILD)/build.log; exit 1; }
 
-$(SYNC_SIM): $(BENCH_TB) $(BENCH_INC) tb/reset_runs.svh $(BENCH_RTL)
+# The random-delay build takes the bench's own sync_bit in place of the RTL's.
+SYNC_RTL = $(filter-out rtl/lib/sync_bit.v,$(BENCH_RTL)) tb/sync_bit_random_delay.v
+
+$(SYNC_SIM): $(BENCH_TB) $(BENCH_INC) tb/reset_runs.svh $(SYNC_RTL)
 	mkdir -p $(SYNC_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRESET_PROBES \
-	  -DSYNC_RANDOM_DELAY --top-module demmin_tb -Itb -Irtl/lib --Mdir $(SYNC_BUILD)/obj -o Vdemmin_tb \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(SYNC_BUILD)/build.log 2>&1 || \
+	  --top-module demmin_tb -Itb -Irtl/lib --Mdir $(SYNC_BUILD)/obj -o Vdemmin_tb \
+	  $(BENCH_MODELS) $(SYNC_RTL) $(BENCH_TB) > $(SYNC_BUILD)/build.log 2>&1 || \
 	  { tail -n 20 $(SYNC_BUILD)/build.log; exit 1; }
 
 # Runs as in BENCH_RUNS. The sweeps take a step (one start cycle in N) and a longer watchdog.

@@ -2,7 +2,9 @@ resets-01: reset and crossing runs of the chip bench
 ====================================================
 
 The reset runs of the chip bench (tb/reset_runs.svh) were run against the frozen RTL with ``make bench-resets-long``,
-in the plain probe build and in the build with ``SYNC_RANDOM_DELAY`` at Verilator seeds 1, 2 and 3. No run found a
+in the plain probe build and in the random-delay build at Verilator seeds 1, 2 and 3. The random delay was then an
+option in ``rtl/lib/sync_bit.v``; sign-off's design check refuses a system task in the RTL, so the same model now
+lives in the bench as ``tb/sync_bit_random_delay.v``. No run found a
 design fault. Every reset kept its minimum length, no port took anything while the logic behind it was in reset,
 and after every reset the traffic decoded in order with no loss beyond the frame that a ``RESET_FRAME`` cuts.
 
