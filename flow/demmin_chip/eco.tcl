@@ -249,6 +249,18 @@ if {[info exists ::env(ECO_STEP)]} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
   }
   if {$step eq "hold"} {
+    # The dq enables turn the drivers off about 1 ns sooner than data changes, and the delay cell in
+    # front of each pad leaves some of them short of hold at slow (mem_dq[12], -0.20 ns in run
+    # chip-signoff-03). Their nets into the pads are released here, so that hold repair can add delay
+    # in front of the pad while this corner's setup keeps it in check.
+    foreach pad [$block getInsts] {
+      if {[string match u_pad_mem_dq_* [$pad getName]]} {
+        set enable [$pad findITerm c2p_en]
+        if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+          [$enable getNet] setDoNotTouch 0
+        }
+      }
+    }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
   eco_report after
