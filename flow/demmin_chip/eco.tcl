@@ -205,6 +205,46 @@ proc eco_router_pins {} {
   return $pins
 }
 
+# dq enable window
+# Hold repair puts its buffers at an endpoint's own net, which for a pad output is the held net between
+# pad and port, so it leaves the dq enables alone (mem_dq[12] -0.20 ns at slow in run chip-signoff-03,
+# against about +1.2 ns of setup). Each enable that is short of hold gets a delay cell in front of its pad
+# that moves it towards the middle of its window, half the difference of its setup and hold slack.
+proc eco_enable_delays {block} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set added 0
+  foreach pad [lsort [lmap inst [$block getInsts] {expr {[string match u_pad_mem_dq_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
+    set pin [sta::find_pin $pad/c2p_en]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold >= $margin} continue
+    set shift [expr {($setup - $hold) / 2.0}]
+    if {$shift >= 0.6} {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif {$shift >= 0.4} {
+      set cell sg13g2_dlygate4sd2_1
+    } else {
+      set cell sg13g2_dlygate4sd1_1
+    }
+    set iterm [[$block findInst $pad] findITerm c2p_en]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    lassign [$driver getLocation] x y
+    set index [string range $pad 13 end]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_dq_oe_delay_$index -net_name eco_dq_oe_delay_net_$index
+    puts [format "eco enable %s: hold %.3f setup %.3f ns, %s added" $pad $hold $setup $cell]
+    incr added
+  }
+  puts "eco enable delays: $added"
+}
+
 # Session steps
 if {[info exists ::env(ECO_STEP)]} {
   set step $::env(ECO_STEP)
@@ -262,6 +302,9 @@ if {[info exists ::env(ECO_STEP)]} {
       }
     }
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    if {$corner eq "slow" && $mode eq "func"} {
+      eco_enable_delays $block
+    }
   }
   eco_report after
 
