@@ -2,24 +2,6 @@
 
 source $::env(FLOW_LIB)/global_route.tcl
 
-# Clock trunk wires
-# The tree builder gives its trunk nets double spacing at the minimum width. Trunk nets here run up to
-# 500 um to leaves beside the engine and the SRAM strips, and a flop hung on one saw 153 ps of slew at
-# typical (run chip-signoff-03, before its ECO) against 150 ps allowed. Those nets are drawn at double
-# width as well, which halves their resistance.
-set block [ord::get_db_block]
-create_ndr -name clock_trunk -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42} \
-  -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set widened 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule $trunk_rule
-    incr widened
-  }
-}
-puts "clock trunk wires: $widened nets at double width"
-
 # Antenna diodes at the engine's edge
 # The engine's abstract carries no antenna areas, so a long top net into one of its inputs, or from one of
 # its outputs to a gate here, can break the antenna rule inside the GDS while check_antennas passes. A
