@@ -9,56 +9,54 @@ frame before. The chip is built in IHP SG13G2 with a 91-pad ring, nine two-port 
 
 ![Routed layout of demmin_chip](runs/layout.png)
 
-The picture is the routed top of run `chip-signoff-02` (runs/chip-signoff-02.rst), drawn by `make chip-picture`
-(flow/demmin_chip/floorplan_image.py): pad ring with bond pads, slot banks on the north and east edges, input buffer
-west, output buffer and directory south, the engine partition in the middle, and the placed cells and fill around it.
+The picture is the routed top of run chip-signoff-03 (runs/chip-signoff-03.rst, full sign-off 2), drawn by
+`make chip-picture` (flow/demmin_chip/floorplan_image.py): the top's cells green, the engine's own cells orange, the
+SRAMs and pad groups labelled by role, supply pads red and the TopMetal power straps drawn, fill left out.
 
 ## Status
 
-Both levels have been taken from RTL to GDS. The engine is signed off (SIGNOFF PASS, run engine-signoff-01). The top is
-not signed off: its last sign-off run ended SIGNOFF FAIL, and signoff/pending lists every open item with its
-figure. The RTL is frozen (doc/spec.rst, section RTL freeze and outline), and the outline is the pad-limited
-2,660 um die with a 1,935.36 um core. The figures below are from the runs named in the last column, on the RTL of the
-commit that declares the freeze.
+Both levels have been taken from RTL to GDS. The engine is signed off (SIGNOFF PASS, rerun after every RTL change of
+this pass). The top is not signed off. Its last full sign-off on the committed flow (chip-signoff-03, full sign-off 1)
+ended SIGNOFF FAIL, and the classes still open are in signoff/pending with their figures. `make signoff` was not run
+from a clean checkout in one call in this pass: each stage and check was run by its own make target or `signoff run`,
+and the times are given below. The RTL is frozen (doc/spec.rst, sections RTL freeze and outline, and Changes after
+the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um core.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
-| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.21 ns, shift +12.21 ns, TNS 0 | engine-signoff-01 |
-| Hold met at every corner (engine) | +0.05 ns (fast) | engine-signoff-01 |
-| 100 MHz at the slow corner, setup met in every mode (top) | core_clk paths met except the -1.27 ns directory path after the ECO; -16.52 ns from the mem_dq read capture that the locked driver limit causes; shift +1.62 ns | chip-signoff-02 |
-| Hold met at every corner (top) | func met at every corner; shift and capture -0.258 ns on one crossing | chip-signoff-02 |
-| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.79 to 3.28 ns, frame_clk 1.64 to 2.99 ns (slow corner, engine flops included) | make insertion-delay |
-| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2, for history and head table (cycles 1 and 2; 3 and 4 are inside the engine) | make slot-latency |
-| Static IR drop within 3% (2% top, 1% engine) | engine 0.07%, top 0.15% on VDD and on VSS (102.7 mW, 74.2 mW of it in the pads) | engine-signoff-01, chip-signoff-02 |
-| DRC and LVS clean, seal ring and fill, density | engine 0 and clean; top LVS clean with seal ring and fill, density clean (make chip-density); sign-off DRC of the sealed GDS (run signoff_chip_drc, main rules and density): one TopMetal1 spacing marker at the north VSS pad strap, density passed, the kit's 1,090 Pad.fR markers between bond pads and I/O cells not counted | engine-signoff-01, chip-signoff-02 |
-| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops (engine 466 or 467, top segments 312 or 313) | make scan-shift-engine, make scan-shift-chip |
+| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.21 ns, TNS 0 | engine sign-off of this pass |
+| Hold met at every corner (engine) | +0.047 ns (fast) | engine sign-off of this pass |
+| 100 MHz at the slow corner, setup met in every mode (top) | func +0.30 ns, shift and capture +3.25 ns; read capture met with the board's input edge | chip-signoff-03, full sign-off 1 |
+| Hold met at every corner (top) | met in shift and capture (+0.036 ns) and in func at fast; func at slow -0.198 ns on six dq enables, which the ECO's enable delay step (added after that run) closed on the next layout | chip-signoff-03, full sign-offs 1 and 2 |
+| Clock pin slew 150 ps at typical | 154 ps on one frame_clk flop | chip-signoff-03, full sign-off 1 |
+| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.53 to 3.50 ns, frame_clk 1.32 to 2.00 ns at slow, on a layout with 118 clock drivers unannotated (check failed) | make insertion-delay on chip-signoff-03, full sign-off 2 |
+| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency |
+| Static IR drop within 3% (2% top, 1% engine) | engine 0.07%, top 0.15% (108.5 mW, 79.9 mW of it in the pads) | chip-signoff-03, full sign-off 1 |
+| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density, 2,636 s; the kit's 1,090 Pad.fR markers inside pad cells not counted), LVS clean, density clean | chip-signoff-03, full sign-off 1; make chip-density |
+| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, make scan-shift-chip |
 | No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x |
-| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,921 at W = 192 (engine 17,779, top 11,142): 1,079 short at the bound | engine-signoff-01, chip-signoff-02 |
-| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its unit bench (23 of 30 and 15 of 20 with the chip bench alone), chip 27 of 30 and 17 of 20 | engine-signoff-01, chip-signoff-02 |
-| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip passes (both in CI) | engine-signoff-01 |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | chip-signoff-03, full sign-off 1 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its unit bench, 25 of 30 and 15 of 20 with the chip bench alone; chip 27 of 30 and 17 of 20 | engine sign-off of this pass, runs/mutants-03.rst, mutants-04.rst |
+| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | sign-offs of this pass |
 
 ## Open items
 
-- The locked limits give `mem_dq*` an `sg13g2_buf_4` driver behind a 10 pF load. On an inout pin that driver puts
-  about 10 ns in front of the read data, so read capture cannot meet its 1.5 to 5.5 ns window (setup -16.52 ns at the slow
-  corner), and the driver's own 1.2 pF capacitance limit is broken by the 10 pF. We think this limit misstates the
-  board, where the SRAM's own output drives the trace, and list both as pending.
+- Every `mem_dq` pad pin carries 10.29 pF: the 10 pF board load of the limits plus the pad's own 0.27 pF, while every
+  bidirectional pad of the kit ends its delay tables at 10 pF. No pad choice closes it, so we read it as the kit's
+  characterization falling short of the locked load (signoff/pending).
+- One SRAM output (bank 2 history, A_DOUT[23]) carries 67.9 fF against its 64 fF at slow: its read register stands
+  about 250 um from the pin. The read registers need placing beside their SRAM's pins.
+- One frame_clk flop sees 154 ps of clock slew at typical (150 allowed). Drawing the trunk nets at double width
+  made extraction and the routing check read 36 clock nets as open (full sign-off 2), so it was taken out again.
+- The ECO's enable delay step was judged by sign-off only on the double-width layout, whose clock parasitics were
+  incomplete. The committed flow (single-width trunks with that step) has not been run through sign-off.
+- Our flat timing on that same layout read -3.52 ns at slow into the engine's hash registers, which each level's own
+  sign-off meets; it is not yet diagnosed, and it was not run on the committed flow.
 - The engine meets the random-mutant bar only with its unit bench as an extra bench, which a release does not count
-  (23 of 30 with the chip bench alone). The mutants left change nothing that the documents constrain at the chip's
-  pins (tb/README.rst).
-- The capture mode (test_mode 1, scan_en 0) is not among the locked limits' modes, so sign-off does not time it; our
-  flat timing script does (setup met, hold -0.258 ns on one crossing).
+  (25 of 30 with the chip bench alone). The five survivors change nothing at the chip's pins. Checks bound inside the
+  design would see three of them, but sign-off allows no bench that reaches inside the design (runs/mutants-04.rst).
 - The planned size is about 1,100 logic cells above what the design reaches at the largest accepted window.
-- The ECO stage (flow/demmin_chip/eco.tcl) closed the hold misses of the first sign-off but left new misses: a
-  directory path at -1.27 ns, one dq enable 0.086 ns short of setup, 43 capacitance and 11 slew misses on long nets,
-  one antenna net, and the fin_data paths into the scan segments' first flops (-5.95 ns under the functional crossing
-  bound, although they exist only in shift mode). A core_clk trunk net runs round the engine with 830 ps of slew. Each
-  stands in signoff/pending with its figure, and runs/chip-signoff-02.rst gives the causes and the next fixes.
-- One TopMetal1 spacing marker (TM1.b, 1.12 um) where the north VSS pad strap meets the end of a VDD strap that the
-  power grid draws after the pad straps.
-- equiv and rtl cannot be told that the flow rewires the engine's scan inputs, because [[inserted]] names only ports
-  of the top (a 'tool:' row in signoff/pending). Every register and output is proved.
 
 ## Using it
 
@@ -73,18 +71,23 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the Python reference model's tests, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the engine's flow through placement with its floorplan and constraint checks and
-`signoff run --early`, and the top's synthesis with `signoff run --early` on its netlist. On a clean clone it took
-22 minutes here.
+`signoff run --early`, the top's synthesis with `signoff run --early` on its netlist, and the short reset and crossing
+runs of the bench. On a clean clone with an empty HOME it took 23 minutes here, with other runs on the machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the top with seal ring and fill), runs the sign-off
 command on each level, our own checks and each check's run on a broken input, and writes the hand-off views (GDS, LEF,
-Liberty per corner, netlist, SPEF and the SDC of each mode) to `build/handoff/`. It
-prints one PASS or FAIL line for each step. In this pass its steps were run one by one rather than in one call, and
-took about two and a half hours together. Other targets:
+Liberty per corner, netlist, sign-off's SPEF per corner and the SDC of each mode, with a manifest of checksums) to
+`build/handoff/`. The engine's sign-off runs beside the top's build, and our checks run three at a time. It prints one
+PASS or FAIL line for each step. In this pass its steps were run one by one rather than in one call: the engine's
+sign-off took 17 minutes, the top's flow 56 minutes from synthesis to the routed database plus 18 for the ECO and 5 for
+the GDS with seal ring and fill, the top's sign-off 45 minutes with its DRC, and our checks about 20. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | the twelve chip-level bench runs, outside the sign-off tool |
+| `make bench-resets`, `bench-resets-long` | the reset and crossing runs, with and without a random extra cycle on each synchronizer |
+| `make pad-list` | writes doc/pads.rst, the pad list with board timing, from the routed top and the SDCs |
+| `make handoff` | the hand-off views under build/handoff/: sealed GDS, LEF and Liberty per corner of both levels, netlists, SPEF per corner, the SDC of each mode, and MANIFEST.txt with each file's checksum and the run that made it |
 | `make model` | the two Murphi models of the context protocol (several minutes) |
 | `make engine-finish`, `make chip-finish` | each level through GDS; each stage reruns only when its inputs' content changes |
 | `make outline` | the outline computation of the RTL freeze |
