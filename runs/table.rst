@@ -96,3 +96,47 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (router)
      - 62.5%
+   * - chip-signoff-03, route 1
+     - demmin_chip
+     - sign-off checks on the router's result (before the ECO)
+     - 192
+     - 11,158 (top only)
+     - -0.03 (one dq enable)
+     -
+     - -0.99 dq enables (2 ns core_clk edge), -0.62 shift
+     - 0
+     - 0 (router)
+     -
+   * - chip-signoff-03, route 3
+     - demmin_chip
+     - sign-off checks on the router's result (before the ECO)
+     - 192
+     - 11,158 (top only)
+     - +0.30
+     - 0
+     - -0.19 dq enables at slow, -1.02 shift
+     - 0
+     - 0 (router)
+     -
+   * - chip-signoff-03, full sign-off 1
+     - demmin_chip
+     - full sign-off after the incremental ECO, sealed GDS
+     - 192
+     - 11,158 (top only; 28,937 with the engine)
+     - +0.30 func, +3.25 shift and capture
+     - 0
+     - -0.198 dq enables at slow; +0.036 elsewhere
+     - 0
+     - 0 (DRC clean)
+     - 62.5%
+   * - chip-signoff-03, full sign-off 2
+     - demmin_chip
+     - full sign-off, trunk nets at double width and enable delays
+     - 192
+     - 11,158 (top only)
+     - +0.27 (36 clock nets without parasitics)
+     - 0
+     - +0.014 (same caveat)
+     - 0
+     - 0 (router); 36 opens and 53 min-area markers in sign-off's routing check
+     -
