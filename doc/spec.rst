@@ -674,6 +674,11 @@ while taking about 0.6 ns of setup at slow. The enable flop stays beside its pad
 delay differ from pad to pad. Sign-off holds every enable to the output budget of ``mem_dq``
 (``set_output_delay`` 3.5 ns and -1.0 ns against ``mem_clk``), so the margin on each side is read from its timing.
 
+On the routed top the enables had about 1.2 ns of setup and up to 0.2 ns too little hold at slow, since the route
+to each pad differs. The ECO therefore reads each enable's setup and hold slack at the slow corner and, where hold
+is short, puts a delay cell in front of the pad that moves the enable by half the difference of the two, so that it
+sits in the middle of its window (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, flow/demmin_chip/eco.tcl).
+
 Board edges
 ~~~~~~~~~~~
 
