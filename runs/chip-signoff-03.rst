@@ -128,8 +128,9 @@ broke two other checks:
            fail opens: 36 of 18772 signal nets open
            fail rules/Min_Area/Metal3: 29 ...
 
-The router itself reported no violation, so extraction and the routing check read the wide wires differently from the
-router. With their parasitics missing, the clean clock slew and slack of this run do not stand, and our flat timing
+LVS of the sealed GDS then found the same 36 nets in pieces (``net8614 is in 2 pieces, the smallest with
+clkbuf_regs_0_core_clk/A``), so the opens are real although the router itself reported no violation: its wide
+wires do not reach the pins that they end on. With their parasitics missing, the clean clock slew and slack of this run do not stand, and our flat timing
 and insertion checks failed on the same 118 unannotated drivers. The double width was taken out of the flow again.
 The enable delay step stays: its sizing rests on the enables' own paths, whose clocks were annotated in this run.
 

@@ -138,5 +138,5 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - +0.014 (same caveat)
      - 0
-     - 0 (router); 36 opens and 53 min-area markers in sign-off's routing check
+     - 0 (router); 36 opens (routing check and LVS) and 53 min-area markers
      -

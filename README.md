@@ -48,7 +48,8 @@ the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um 
 - One SRAM output (bank 2 history, A_DOUT[23]) carries 67.9 fF against its 64 fF at slow: its read register stands
   about 250 um from the pin. The read registers need placing beside their SRAM's pins.
 - One frame_clk flop sees 154 ps of clock slew at typical (150 allowed). Drawing the trunk nets at double width
-  made extraction and the routing check read 36 clock nets as open (full sign-off 2), so it was taken out again.
+  left 36 clock nets open, which the router did not report but extraction, the routing check and LVS did (full
+  sign-off 2), so it was taken out again.
 - The ECO's enable delay step was judged by sign-off only on the double-width layout, whose clock parasitics were
   incomplete. The committed flow (single-width trunks with that step) has not been run through sign-off.
 - Our flat timing on that same layout read -3.52 ns at slow into the engine's hash registers, which each level's own
