@@ -174,5 +174,21 @@ The enable delay step stays: its sizing rests on the enables' own paths, whose c
      - full reroute, 48 min
      - 200 nets rerouted, 17 to 18 min
 
-Not run in this pass: ``make signoff`` in one call from a clean checkout, and the committed flow (single-width
-trunks with the enable delay step) through sign-off.
+ECO check 3: the committed flow
+-------------------------------
+
+The committed ECO (with the enable delay step, single-width trunks) was then run on the route of full sign-off 1,
+and sign-off's slack, clocks, electrical, parasitics, routing and antenna checks were run on its result:
+
+.. code-block:: text
+
+   eco enable u_pad_mem_dq_12: hold -0.197 setup 1.124 ns, sg13g2_dlygate4sd3_1 added   (7 enables)
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        57 of 57 items passed          setup_slack_ns=0.29955 hold_slack_ns=0.031675
+   PASS  routing      6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  clocks       slew/*/typ_1p20V_25C: 154.39 ps on u_core/u_frame_rx/byte_data[3]/CLK
+   FAIL  electrical   the 16 mem_dq pad pins and bank 2 history A_DOUT[23] (pending)
+
+Not run in this pass: ``make signoff`` in one call from a clean checkout, and DRC, LVS, IR, gatesim and the other
+checks on the layout of ECO check 3 (they last ran on full sign-off 1).

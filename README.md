@@ -27,8 +27,8 @@ the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um 
 | DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
 | 100 MHz at the slow corner, setup met in every mode (engine) | func +0.21 ns, TNS 0 | engine sign-off of this pass |
 | Hold met at every corner (engine) | +0.047 ns (fast) | engine sign-off of this pass |
-| 100 MHz at the slow corner, setup met in every mode (top) | func +0.30 ns, shift and capture +3.25 ns; read capture met with the board's input edge | chip-signoff-03, full sign-off 1 |
-| Hold met at every corner (top) | met in shift and capture (+0.036 ns) and in func at fast; func at slow -0.198 ns on six dq enables, which the ECO's enable delay step (added after that run) closed on the next layout | chip-signoff-03, full sign-offs 1 and 2 |
+| 100 MHz at the slow corner, setup met in every mode (top) | func +0.30 ns, shift and capture +3.25 ns; read capture met with the board's input edge | chip-signoff-03, full sign-off 1 and ECO check 3 |
+| Hold met at every corner (top) | +0.032 ns worst over func, shift and capture at slow, typical and fast, with the ECO's enable delay step; full sign-off 1, before that step, had -0.198 ns on six dq enables at slow | chip-signoff-03, ECO check 3 (slack, clocks, electrical, parasitics, routing, antenna) |
 | Clock pin slew 150 ps at typical | 154 ps on one frame_clk flop | chip-signoff-03, full sign-off 1 |
 | Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.53 to 3.50 ns, frame_clk 1.32 to 2.00 ns at slow, on a layout with 118 clock drivers unannotated (check failed) | make insertion-delay on chip-signoff-03, full sign-off 2 |
 | Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency |
@@ -50,8 +50,9 @@ the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um 
 - One frame_clk flop sees 154 ps of clock slew at typical (150 allowed). Drawing the trunk nets at double width
   left 36 clock nets open, which the router did not report but extraction, the routing check and LVS did (full
   sign-off 2), so it was taken out again.
-- The ECO's enable delay step was judged by sign-off only on the double-width layout, whose clock parasitics were
-  incomplete. The committed flow (single-width trunks with that step) has not been run through sign-off.
+- The committed flow's last layout (ECO check 3: the route of full sign-off 1 with the ECO's enable delay step)
+  passed slack, parasitics, routing and antenna. DRC, LVS, IR and the rest last ran on full sign-off 1, whose layout
+  differs only by the ECO's 7 enable delay cells and their nets.
 - Our flat timing on that same layout read -3.52 ns at slow into the engine's hash registers, which each level's own
   sign-off meets; it is not yet diagnosed, and it was not run on the committed flow.
 - The engine meets the random-mutant bar only with its unit bench as an extra bench, which a release does not count
