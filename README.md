@@ -30,7 +30,7 @@ the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um 
 | 100 MHz at the slow corner, setup met in every mode (top) | func +0.30 ns, shift and capture +3.25 ns; read capture met with the board's input edge | chip-signoff-03, full sign-off 1 and ECO check 3 |
 | Hold met at every corner (top) | +0.032 ns worst over func, shift and capture at slow, typical and fast, with the ECO's enable delay step; full sign-off 1, before that step, had -0.198 ns on six dq enables at slow | chip-signoff-03, ECO check 3 (slack, clocks, electrical, parasitics, routing, antenna) |
 | Clock pin slew 150 ps at typical | 154 ps on one frame_clk flop | chip-signoff-03, full sign-off 1 |
-| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.53 to 3.50 ns, frame_clk 1.32 to 2.00 ns at slow, on a layout with 118 clock drivers unannotated (check failed) | make insertion-delay on chip-signoff-03, full sign-off 2 |
+| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.58 to 3.60 ns at slow, over 3.5 ns only at one scan lockup latch; frame_clk 1.35 to 2.03 ns (the check fails on the latch) | make insertion-delay on chip-signoff-03, ECO check 3 |
 | Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency |
 | Static IR drop within 3% (2% top, 1% engine) | engine 0.07%, top 0.15% (108.5 mW, 79.9 mW of it in the pads) | chip-signoff-03, full sign-off 1 |
 | DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density, 2,636 s; the kit's 1,090 Pad.fR markers inside pad cells not counted), LVS clean, density clean | chip-signoff-03, full sign-off 1; make chip-density |
@@ -53,8 +53,11 @@ the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um 
 - The committed flow's last layout (ECO check 3: the route of full sign-off 1 with the ECO's enable delay step)
   passed slack, parasitics, routing and antenna. DRC, LVS, IR and the rest last ran on full sign-off 1, whose layout
   differs only by the ECO's 7 enable delay cells and their nets.
-- Our flat timing on that same layout read -3.52 ns at slow into the engine's hash registers, which each level's own
-  sign-off meets; it is not yet diagnosed, and it was not run on the committed flow.
+- Our flat timing reads -3.52 ns at slow on paths inside the engine (hash tag to need registers, 12.7 ns of logic),
+  which the engine's own sign-off meets at +0.21 ns. The cause is not yet found. Every other mode and corner meets
+  setup, and hold is met everywhere (ECO check 3).
+- A scan lockup latch at the head of segment 5 sees 3.60 ns of core_clk insertion at slow; every flop and SRAM clock
+  pin is within 3.5 ns.
 - The engine meets the random-mutant bar only with its unit bench as an extra bench, which a release does not count
   (25 of 30 with the chip bench alone). The five survivors change nothing at the chip's pins. Checks bound inside the
   design would see three of them, but sign-off allows no bench that reaches inside the design (runs/mutants-04.rst).
