@@ -55,12 +55,17 @@ if {[catch {
   set checks {"Reg Clk to Q" "Latch En to Q" setup hold}
   set unclocked {}
   set latencies {}
+  set latch_latencies {}
   foreach pin $sinks {
     set vertex [lindex [$pin vertices] 0]
     set edges {}
+    set latch 0
     set arcs [$vertex out_edge_iterator]
     while {[$arcs has_next]} {
       set arc [$arcs next]
+      if {[$arc role] eq "Latch En to Q"} {
+        set latch 1
+      }
       if {[$arc role] in $checks} {
         foreach timing [$arc timing_arcs] {
           lappend edges [$timing from_edge_name]
@@ -94,14 +99,18 @@ if {[catch {
       lappend unclocked [get_full_name $pin]
     }
     dict for {clock latency} $latest {
-      dict lappend latencies $clock [list $latency [get_full_name $pin]]
+      if {$latch} {
+        dict lappend latch_latencies $clock [list $latency [get_full_name $pin]]
+      } else {
+        dict lappend latencies $clock [list $latency [get_full_name $pin]]
+      }
     }
   }
 
   # Report
   set figures {}
   set table [open $reports/insertion.rpt w]
-  puts $table "# $top, $mode, $corner: late clock latency of each flop and SRAM clock pin, ns"
+  puts $table "# $top, $mode, $corner: late clock latency of each flop and SRAM clock pin, then of each latch enable, ns"
   dict for {clock pins} $latencies {
     set pins [lsort -real -decreasing -index 0 $pins]
     lassign [lindex $pins 0] latest latest_pin
@@ -126,6 +135,19 @@ if {[catch {
         lappend session_failures [format "%s: %d pins over %.3f ns, latest %.3f ns at %s" $clock $over $limit $latest $latest_pin]
       }
       lappend figures [format "%s %.3f..%.3f ns" $clock $earliest $latest]
+    }
+  }
+
+  # Latches
+  # The requirement holds flop and SRAM clock pins to the limit. The scan lockup latches open on the
+  # falling edge, whose latency includes the clock pad's falling delay; they are listed, not held.
+  dict for {clock pins} $latch_latencies {
+    set pins [lsort -real -decreasing -index 0 $pins]
+    puts [format "%s: %d latch enable pins, latency %.3f to %.3f ns at the opening edge, not held to the limit" \
+      $clock [llength $pins] [lindex $pins end 0] [lindex $pins 0 0]]
+    foreach entry $pins {
+      puts [format "  %.3f %s" {*}$entry]
+      puts $table [format "%-12s %.3f %s (latch, opening edge)" $clock {*}$entry]
     }
   }
   close $table

@@ -115,10 +115,14 @@ if {$block_cell ne ""} {
 # Parasitics
 # A SPEF names flat nets that hold slashes, so its divider is another character. Read against a
 # Verilog netlist those slashes come out escaped, as the netlist's own names are.
-proc read_parasitics {} {
+# The block's file is read once, last, after the top's: a second read with -path adds its capacitance
+# to what the first left (every block net came out twice as heavy, and a block path that the block's
+# own sign-off meets at +0.34 ns read -3.52 ns), and a read of the top's file after the block's takes
+# the block's side of every net across its edge away again. A read without -path replaces.
+proc read_parasitics {block} {
   global block_path
   set reads [list "" [setting FLAT_TOP_SPEF]]
-  if {$block_path ne ""} {
+  if {$block && $block_path ne ""} {
     lappend reads $block_path [setting FLAT_BLOCK_SPEF]
   }
   return [quietly {
@@ -131,7 +135,7 @@ proc read_parasitics {} {
     }
   }]
 }
-foreach line [read_parasitics] {
+foreach line [read_parasitics 0] {
   lappend session_failures "parasitics: $line"
 }
 
@@ -163,8 +167,10 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 # An SDC that asks for clock arrivals leaves reduced nets behind, which a later set_load does not
-# reach, so the parasitics are read again.
-read_parasitics
+# reach, so the top's parasitics are read again, and then the block's.
+foreach line [read_parasitics 1] {
+  lappend session_failures "parasitics: $line"
+}
 
 # Annotation
 # Drivers that reach no load (unused ports, the tree builder's dummy loads) carry no parasitics, nor
