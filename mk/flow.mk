@@ -110,7 +110,7 @@ CHIP_INPUTS_synth = $(CHIP_RTL) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/flow.sdc \
 	$(sort $(wildcard $(ENGINE_RESULTS)/lzs_engine_*.lib))
 CHIP_INPUTS_floorplan = $(addprefix $(CHIP_FLOW)/,config.mk protect.tcl pads.tcl macros.tcl rows.tcl pdn.tcl \
 	scan_swap.tcl) $(FLOW_LIB_floorplan) $(wildcard $(ENGINE_RESULTS)/lzs_engine.lef)
-CHIP_INPUTS_place = $(addprefix $(CHIP_FLOW)/,config.mk global_place_post.tcl pad_flops.tcl pad_buffers.tcl scan_stitch.tcl \
+CHIP_INPUTS_place = $(addprefix $(CHIP_FLOW)/,config.mk global_place_post.tcl pad_flops.tcl sram_flops.tcl pad_buffers.tcl scan_stitch.tcl \
 	scan_segments.tcl) \
 	$(FLOW_LIB_place)
 CHIP_INPUTS_cts = $(addprefix $(CHIP_FLOW)/,config.mk flow.sdc cts_pre.tcl cts_post.tcl clock_detour.tcl) \

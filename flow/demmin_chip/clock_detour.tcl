@@ -94,7 +94,9 @@ proc clock_detours {block keepout_um} {
 # The builder cannot place a tree buffer inside the engine, so one that belongs there stands at its edge
 # and drives its leaves up to 1 mm away (205 ps of slew at typical on a frame_clk net in run
 # chip-signoff-03, before its ECO). Loads further than the given distance from their driver get a buffer of
-# their own at their centre.
+# their own at their centre. At 800 um a frame_clk trunk net still drove six leaf buffers and a flop
+# 370 to 560 um from its driver, with 154 ps at the flop at typical (ECO check 3 of chip-signoff-03);
+# the flow gives 400 um.
 proc clock_long_nets {block far_um} {
   set engine [$block findInst u_core/u_engine]
   set box [$engine getBBox]

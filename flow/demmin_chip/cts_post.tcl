@@ -58,7 +58,7 @@ drop_idle_clock_buffers $tree_net
 
 source $::env(CHIP_FLOW)/clock_detour.tcl
 clock_detours $block 15.0
-clock_long_nets $block 800.0
+clock_long_nets $block 400.0
 
 global_connect
 
