@@ -93,14 +93,15 @@ proc clock_detours {block keepout_um} {
 # Long clock nets
 # The builder cannot place a tree buffer inside the engine, so one that belongs there stands at its edge
 # and drives its leaves up to 1 mm away (205 ps of slew at typical on a frame_clk net in run
-# chip-signoff-03, before its ECO). Loads further than the given distance from their driver get a buffer of
-# their own at their centre. At 800 um a frame_clk trunk net still drove six leaf buffers and a flop
-# 370 to 560 um from its driver, with 154 ps at the flop at typical (ECO check 3 of chip-signoff-03);
-# the flow gives 400 um.
-proc clock_long_nets {block far_um} {
+# chip-signoff-03, before its ECO). Loads further than the given distance from their driver are grouped,
+# each group within the given radius of its farthest load, and each group gets a buffer of its own at its
+# centre. One centre for all far loads fell inside the engine on a net with loads on two sides of it,
+# which was then left as it was (161 ps at typical on a pad flop of that net, ECO check 4).
+proc clock_long_nets {block far_um radius_um} {
   set engine [$block findInst u_core/u_engine]
   set box [$engine getBBox]
   set far [ord::microns_to_dbu $far_um]
+  set radius [ord::microns_to_dbu $radius_um]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
   set added 0
   foreach net [$block getNets] {
@@ -114,34 +115,131 @@ proc clock_long_nets {block far_um} {
     if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
     lassign [[$driver getInst] getLocation] dx dy
     set loads {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [[$iterm getInst] getLocation] lx ly
-      if {abs($lx - $dx) + abs($ly - $dy) > $far} {
-        lappend loads $iterm
-        incr sum_x $lx
-        incr sum_y $ly
+      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$distance > $far} {
+        lappend loads [list $distance $lx $ly $iterm]
       }
     }
     if {[llength $loads] < 2} continue
-    set cx [expr {$sum_x / [llength $loads]}]
-    set cy [expr {$sum_y / [llength $loads]}]
-    if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} continue
-    set name "clkfar_${added}"
-    set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block "${name}_net"]
-    $branch setSigType CLOCK
-    foreach load $loads {
-      $load disconnect
-      $load connect $branch
+
+    # groups, farthest load first
+    set loads [lsort -integer -decreasing -index 0 $loads]
+    while {[llength $loads]} {
+      lassign [lindex $loads 0] distance seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $loads {
+        lassign $load distance lx ly
+        if {abs($lx - $seed_x) + abs($ly - $seed_y) <= $radius} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      if {[llength $group] < 2} continue
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} continue
+      set name "clkfar_${added}"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $branch setSigType CLOCK
+      foreach load $group {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      incr added
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation $cx $cy
-    $buffer setPlacementStatus PLACED
-    incr added
   }
   puts "long clock nets: $added buffers at far load groups"
+}
+
+# Test clock feeds
+# In the test modes each clock multiplexer takes core_clk, and the tree builder hangs that input on a
+# core_clk leaf (1.58 ns at slow), behind which the multiplexed domain's own tree adds 1.2 to 1.7 ns. The
+# mem_fb_clk capture flops then stood 1.22 ns after the mean of the scan clock's port registers in shift
+# mode (1.2 ns allowed, ECO check 4). Each multiplexer's test input gets its own chain of buffers from the
+# core_clk pad instead, along the core's south edge, up past the engine's side where the engine is in the
+# way, and on to the multiplexer, one buffer every step_um at most.
+proc point_along {points distance} {
+  foreach {x1 y1} [lrange $points 0 1] break
+  foreach {x2 y2} [lrange $points 2 end] {
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$distance <= $length} {
+      set fraction [expr {$length > 0 ? double($distance) / $length : 0.0}]
+      return [list [expr {int($x1 + ($x2 - $x1) * $fraction)}] [expr {int($y1 + ($y2 - $y1) * $fraction)}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x1 $x2
+    set y1 $y2
+  }
+  return [list $x1 $y1]
+}
+
+proc test_clock_feeds {block muxes step_um} {
+  set engine [$block findInst u_core/u_engine]
+  set box [$engine getBBox]
+  set core [$block getCoreArea]
+  set pad [$block findInst u_pad_core_clk]
+  set root [[$pad findITerm p2c] getNet]
+  set pin [[$pad findITerm p2c] getBBox]
+  set step [ord::microns_to_dbu $step_um]
+  set clearance [ord::microns_to_dbu 20.0]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set start_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set start_y [expr {[$core yMin] + [ord::microns_to_dbu 10.0]}]
+  set added 0
+  foreach mux_name $muxes {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+      error "test clock feeds: no instance $mux_name"
+    }
+    set input [$mux findITerm A1]
+    set old [$input getNet]
+    lassign [$mux getLocation] mx my
+
+    # path along the south edge, and past the engine's nearer side if it stands in the way
+    if {$mx > [$box xMin] && $mx < [$box xMax] && $my > [$box yMin]} {
+      set side [expr {$mx - [$box xMin] < [$box xMax] - $mx ? [$box xMin] - $clearance : [$box xMax] + $clearance}]
+      set points [list $start_x $start_y $side $start_y $side $my $mx $my]
+    } else {
+      set points [list $start_x $start_y $mx $start_y $mx $my]
+    }
+    set length 0
+    for {set index 2} {$index < [llength $points]} {incr index 2} {
+      lassign [lrange $points [expr {$index - 2}] [expr {$index + 1}]] x1 y1 x2 y2
+      incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+
+    set upstream $root
+    for {set index 0} {$index < $count} {incr index} {
+      set name "test_clock_feed_${added}"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation {*}[point_along $points [expr {$length * $index / $count}]]
+      $buffer setPlacementStatus PLACED
+      set upstream $branch
+      incr added
+    }
+    set held [$mux isDoNotTouch]
+    $mux setDoNotTouch 0
+    $input disconnect
+    $input connect $upstream
+    $mux setDoNotTouch $held
+    drop_idle_clock_buffers $old
+    puts "test clock feeds: $mux_name A1 from the core_clk pad through $count buffers over [expr {$length / 1000}] um"
+  }
 }
