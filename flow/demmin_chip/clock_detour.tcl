@@ -163,6 +163,60 @@ proc clock_long_nets {block far_um radius_um} {
   puts "long clock nets: $added buffers at far load groups"
 }
 
+# Flops on trunk nets
+# The builder sometimes hangs a flop on a net that feeds several tree buffers. Such a net runs to
+# buffers far from its driver, and a flop at its far end got 154 ps of clock slew at typical (run
+# chip-signoff-03, frame_clk, 434 to 560 um from the driver). A flop further than the given distance from
+# the driver of a net with at least three tree buffers moves to the output of the nearest of them.
+proc clock_trunk_flops {block far_um} {
+  set far [ord::microns_to_dbu $far_um]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    set driver "NULL"
+    set buffers {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          lappend buffers $inst
+        }
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
+                ![string match *gcp* $master] && ![$inst isDoNotTouch]} {
+        lappend flops $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $buffers] < 3 || ![llength $flops]} continue
+    if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    foreach flop $flops {
+      lassign [[$flop getInst] getLocation] fx fy
+      if {abs($fx - $dx) + abs($fy - $dy) <= $far} continue
+      set nearest ""
+      set best 0
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($fx - $bx) + abs($fy - $by)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $buffer
+          set best $distance
+        }
+      }
+      set master [[$nearest getMaster] getName]
+      set target [[$nearest findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+      $flop disconnect
+      $flop connect $target
+      incr moved
+    }
+  }
+  puts "trunk flops: $moved flops moved from trunk nets to their nearest tree buffer"
+}
+
 # Test clock feeds
 # In the test modes each clock multiplexer takes core_clk, and the tree builder hangs that input on a
 # core_clk leaf (1.58 ns at slow), behind which the multiplexed domain's own tree adds 1.2 to 1.7 ns. The

@@ -58,7 +58,8 @@ drop_idle_clock_buffers $tree_net
 
 source $::env(CHIP_FLOW)/clock_detour.tcl
 clock_detours $block 15.0
-clock_long_nets $block 500.0 250.0
+clock_long_nets $block 800.0 250.0
+clock_trunk_flops $block 300.0
 test_clock_feeds $block {u_core/u_clock_reset/u_mem_fb_clk_mux/u_cell u_core/u_clock_reset/u_frame_clk_mux/u_cell
   u_core/u_clock_reset/u_ring_clk_mux/u_cell} 600.0
 
