@@ -210,16 +210,24 @@ proc eco_router_pins {} {
 # pad and port, so it leaves the dq enables alone (mem_dq[12] -0.20 ns at slow in run chip-signoff-03,
 # against about +1.2 ns of setup). Each enable that is short of hold gets a delay cell in front of its pad
 # that moves it towards the middle of its window, half the difference of its setup and hold slack.
+# An enable that is short of setup instead gets a buffer beside its driver for the wire to the pad. The
+# enables behind the east SRAM strip leave their delay cell up to 221 fF of wire to drive, and one of them
+# missed setup by 0.068 ns with 0.83 ns of hold to spare (ECO check 6).
 proc eco_enable_delays {block} {
   set margin $::env(HOLD_SLACK_MARGIN)
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
   set added 0
   foreach pad [lsort [lmap inst [$block getInsts] {expr {[string match u_pad_mem_dq_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
     set pin [sta::find_pin $pad/c2p_en]
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
-    if {$hold >= $margin} continue
+    if {$hold >= $margin && ($setup >= $setup_margin || $hold - $setup < 0.2)} continue
     set shift [expr {($setup - $hold) / 2.0}]
-    if {$shift >= 0.6} {
+    if {$shift <= -0.4} {
+      set cell sg13g2_buf_2
+    } elseif {$shift < 0.0} {
+      set cell sg13g2_buf_1
+    } elseif {$shift >= 0.6} {
       set cell sg13g2_dlygate4sd3_1
     } elseif {$shift >= 0.4} {
       set cell sg13g2_dlygate4sd2_1
@@ -236,9 +244,10 @@ proc eco_enable_delays {block} {
     }
     lassign [$driver getLocation] x y
     set index [string range $pad 13 end]
+    set kind [expr {$shift < 0.0 ? "drive" : "delay"}]
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_dq_oe_delay_$index -net_name eco_dq_oe_delay_net_$index
+      -buffer_name eco_dq_oe_${kind}_$index -net_name eco_dq_oe_${kind}_net_$index
     puts [format "eco enable %s: hold %.3f setup %.3f ns, %s added" $pad $hold $setup $cell]
     incr added
   }
