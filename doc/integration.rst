@@ -287,8 +287,7 @@ reset anything.
 There are eight scan chains. Chain i enters at ``fin_data[i]`` and passes the pad's three delay cells, then a gate
 that ``test_mode`` holds at 0 in functional mode, then engine chain i, then the top's segment i, and leaves through
 the ``fout_data[i]`` multiplexer. The chains are 780, 779, 779, 779, 778, 778, 778 and 778 flops long for chains 0 to
-7 (run own-checks-01, on the routed top of chip-signoff-02). In that database the top's segment still lay ahead of the
-engine's chain and the gate was not yet there, as the DEMMIN-LZS pad list shows, and the lengths were measured there.
+7, of which 467 or 466 are the engine's (make scan-shift-chip and scan-shift-engine on the layout of run release-1.0).
 
 A test pattern is applied as follows:
 
@@ -306,6 +305,7 @@ changes it only while ``core_clk`` is low. The other pins keep the tester timing
 valid 2 to 10 ns after the edge, outputs timed against the 40 ns cycle), and the memory outputs still follow
 ``mem_clk``, which in test mode is the inverted scan clock.
 
-Sign-off times the shift and capture modes. Run chip-signoff-02 left one shift-mode hold miss of
-0.258 ns at the slow corner, on the crossing from ``u_clock_reset/fb_request`` to its synchronizer, and our flat
-timing found the same miss in capture mode. Both stand in the project's list of pending items until a run closes them.
+Sign-off times the shift and capture modes at the slow, typical and fast corners. In run release-1.0 setup is met by
+2.06 ns and hold by 0.027 ns in both, and our flat timing across both levels agrees. Each clock multiplexer takes the
+test clock from its own buffer chain off the ``core_clk`` pad, so the port registers of every domain stand within
+0.55 ns of each other in shift mode.

@@ -403,6 +403,171 @@ The engine has Metal1 rails and TopMetal1 straps with its supply pins on TopMeta
 by vias. Signals use Metal1 to Metal5. Any TopMetal2 line wider than 5 um keeps 5 um from a line that runs beside it for
 more than 50 um (the kit's TM2.bR), in the ring as well as the straps.
 
+Floorplan record
+~~~~~~~~~~~~~~~~
+
+The figures here are those of the final layout (run release-1.0). The DEMMIN-LZS floorplan record, generated from the same
+databases by ``make floorplan-record``, lists every figure in full.
+
+The die is 2,660 um square and pad-limited (section Die size). The core is 1,935.36 um square at (362.88, 362.88), from
+the outline computation (section RTL freeze and outline), and holds 925 rows of the 0.48 x 3.78 um site. Every macro
+is placed by ``flow/demmin_chip/macros.tcl``, FIRM, with its pins towards the logic that reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 8 22 42
+
+   * - Macro
+     - Orientation
+     - Pins face
+     - Lower left (um)
+     - Reason
+   * - slot 0 history, slot 0 head, slot 1 history
+     - R0
+     - south
+     - (362.88, 2078.47), (1108.37, 2078.47), (1570.98, 2078.47)
+     - the north strip, flush with the core's top edge, over the engine's north slot pins
+   * - slot 1 head, slot 2 history, slot 2 head
+     - R270
+     - west
+     - (2078.47, 1615.86), (2078.47, 870.37), (2078.47, 407.76)
+     - the east strip, facing the engine's east slot pins, with the memory pads behind it
+   * - input buffer
+     - R90
+     - east
+     - (362.88, 1277.26)
+     - on the west edge, centred on the ``fin_data`` pads
+   * - directory
+     - MX
+     - north
+     - (362.88, 362.88)
+     - south-west corner, towards the ring pads and the context manager
+   * - output buffer
+     - MX
+     - north
+     - (1332.98, 362.88)
+     - south edge, towards the frame output pads, as far east as the east strip allows
+   * - ``lzs_engine``
+     - R0
+     - west (124 of 320 pins)
+     - (981.41, 907.03)
+     - height centred, 250 um west of the east strip
+
+The engine's pins are 124 on the west edge (the byte input and the context words), 88 on the north and 52 on the
+east (the slot banks) and 56 on the south (the output and ``core_clk``). With a single 60 um channel between the
+engine and the east strip, global routing overflowed by about 2,500 tracks along that edge, so the engine keeps
+250 um from the strip.
+
+Macros in a strip stand 60 um apart, and soft placement blockages cover those channels, so that logic stays out of
+them and repair can still buffer the pad nets through them. Rows stop 10 um short of every macro, which keeps cells
+clear of the SRAM and engine pins. The memory output flops stand beside their pads, and the SRAM read registers in
+front of their SRAM's pins, both 12 um clear of the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 30
+
+   * - Supply layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 7.56
+     - follow-pins on every row
+   * - Metal5
+     - across each SRAM
+     - 4.0
+     - 40.0 (20.0 on the east strip)
+     - straps over each SRAM's Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 4.0
+     - 40.0
+     - core straps, and the ring (15 um)
+   * - TopMetal2
+     - horizontal
+     - 5.0
+     - 40.0
+     - core straps, and the ring (15 um)
+   * - TopMetal1 (engine)
+     - vertical
+     - 2.2
+     - 75.6
+     - the engine's own straps, which carry its supply pins
+
+Each clock's tree starts at its pad. The tree builder balances the top's sinks of each domain, and the flow then
+reworks the tree where the engine is in the way (``flow/demmin_chip/cts_post.tcl``): the engine's ``core_clk`` pin
+gets its own ``buf_16`` beside the pad, nets that must run round the engine get buffer pairs at its corners, far
+load groups (over 800 um from their driver) get a buffer at their centre, flops hung on trunk nets move behind the
+nearest tree buffer, and the test input of each clock multiplexer gets its own buffer chain from the ``core_clk`` pad.
+Latency from the pad at the slow corner in the func mode, engine flops included (make insertion-delay):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 14 36
+
+   * - Clock
+     - Clock pins
+     - Latency (ns)
+     - Spread (ns)
+     - Tree cells (buffers and inverters, clock gates)
+   * - ``core_clk``
+     - 5,469
+     - 1.278 to 2.817
+     - 1.539
+     - 521, 39
+   * - ``frame_clk``
+     - 552
+     - 1.352 to 2.071
+     - 0.719
+     - 162, 20
+   * - ``mem_fb_clk``
+     - 160
+     - 1.734 to 1.979
+     - 0.245
+     - 66, 8
+   * - ``ring_clk``
+     - 84
+     - 1.089 to 1.466
+     - 0.377
+     - 21, 1
+
+The ``core_clk`` spread runs from the directory SRAM's clock pin (1.28 ns) to the slot 0 head table's read registers
+behind their clock gate (2.82 ns). Sign-off holds the registers on port paths to 0.5 ns of their mean for ``core_clk`` (0.49994 ns
+in this layout) and for ``mem_fb_clk`` (0.184 ns), and to 0.6 ns for ``frame_clk`` (0.177 ns). The five scan lockup
+latches open on the falling edge and are not in these figures (2.37 to 3.35 ns at that edge).
+
+Utilization is the standard cell area over the free row area, fill cells aside and the engine counted as a macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Region
+     - Cell area (um2)
+     - Utilization
+   * - whole core
+     - 332,598
+     - 20.7%
+   * - quadrants, south-west, south-east, north-west, north-east
+     - 129,735, 63,680, 57,440, 81,742
+     - 26.6%, 18.3%, 13.7%, 23.0%
+   * - 60 um channel round the engine
+     - 42,675
+     - 23.6%
+   * - 60 um in front of the slot bank SRAMs
+     - 2,581 to 5,445 each
+     - 14.2% to 20.7%
+   * - 60 um in front of the directory, input buffer and output buffer SRAMs
+     - 14,930, 13,516, 9,552
+     - 44.9%, 39.6%, 28.3%
+
+Counted with the engine's own cells and the SRAMs, as the plan's 52% was meant, the core is at 62.3% (make
+utilization).
+
 Budgets
 -------
 
