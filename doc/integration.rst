@@ -245,8 +245,8 @@ shift zeros. A command loaded while the one before is still busy is dropped and 
 Power and IR drop
 -----------------
 
-The figures below are those of run chip-signoff-02, with the activity of the testbench's throughput run, and of run
-engine-signoff-01 for the engine's own drop.
+The figures below are those of run release-1.0, with the activity of the testbench's throughput run at the typical
+corner, and of run make-signoff-01 for the engine's own drop.
 
 .. list-table::
    :header-rows: 1
@@ -256,23 +256,26 @@ engine-signoff-01 for the engine's own drop.
      - Value
      - Run
    * - Total power
-     - 102.7 mW
-     - chip-signoff-02
+     - 108.6 mW
+     - release-1.0
    * - of it in the pads
-     - 74.2 mW
-     - chip-signoff-02
+     - 79.9 mW
+     - release-1.0
+   * - of it in the engine (from the engine's own run)
+     - 13.8 mW
+     - make-signoff-01
    * - of it in the SRAMs
-     - 14.1 mW
-     - chip-signoff-02
-   * - of it in the clock trees
-     - 9.4 mW
-     - chip-signoff-02
+     - 0.35 mW
+     - release-1.0
+   * - of it in the top's clock trees
+     - 9.6 mW
+     - release-1.0
    * - Worst static IR drop of the top, VDD and VSS
-     - 1.80 mV and 1.81 mV (0.15%)
-     - chip-signoff-02
+     - 1.81 mV and 1.79 mV (0.15%)
+     - release-1.0
    * - Worst static IR drop of the engine
      - 0.07%
-     - engine-signoff-01
+     - make-signoff-01
 
 The budget is 3% per rail, which is 36 mV on the 1.2 V core supply, shared as 2% for the top and 1% for the engine.
 The pads take most of the power. No figure for the drop on the I/O supply was made.

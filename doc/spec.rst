@@ -769,8 +769,10 @@ The engine's own tree takes 1.8 ns from its pin to its flops at the slow corner 
 must reach the engine's pin within 1.7 ns of the pad. The tree builder puts the engine's pin on the macro tree, which
 it balances over all nine SRAMs and which reached the engine at 2.35 ns. The flow therefore gives the engine's pin a
 buf_16 of its own beside the core_clk pad after the tree is built (flow/demmin_chip/cts_post.tcl), which reached it at
-1.12 ns. On the routed chip our insertion delay script measured 1.79 to 3.28 ns for core_clk and 1.64 to 2.99 ns for
-frame_clk at the slow corner, engine flops included (run chip-signoff-02).
+1.12 ns. On the routed chip our insertion delay script measured 1.28 to 2.82 ns for core_clk and 1.35 to 2.07 ns for
+frame_clk at the slow corner, engine flops included (run release-1.0). The scan lockup latches open on the falling
+edge, which the clock pad passes 0.56 ns later than the rising one with the board's 1.0 ns edge, and they reach 3.35 ns
+at that edge. They are listed by the script but not held to the limit, which is set for flop and SRAM clock pins.
 
 External memory outputs
 ~~~~~~~~~~~~~~~~~~~~~~~

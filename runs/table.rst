@@ -140,3 +140,47 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (router); 36 opens (routing check and LVS) and 53 min-area markers
      -
+   * - chip-signoff-04, ECO check 4
+     - demmin_chip
+     - clocks and electrical after the ECO (read registers at their SRAMs, far clock loads at 400 um)
+     - 192
+     - 11,158 (top only)
+     - +0.32 (the ECO's own sessions)
+     - 0
+     - +0.043 (the ECO's own sessions)
+     - 0
+     - 0 (router)
+     -
+   * - chip-signoff-04, ECO check 6
+     - demmin_chip
+     - clocks, electrical and slack after the ECO (trunk flops, test clock feeds)
+     - 192
+     - 11,158 (top only)
+     - -0.068 (one dq enable's output setup)
+     - -0.068
+     - +0.027
+     - 0
+     - 0 (router)
+     -
+   * - make-signoff-01
+     - lzs_engine and demmin_chip
+     - make signoff from a clean checkout (commit 31b4196)
+     - 192
+     - 28,937 (engine 17,779, top 11,158)
+     - engine +0.209; top -0.068 (one dq enable)
+     - -0.068
+     - engine +0.047; top +0.027
+     - 0
+     - 0 (DRC clean at both levels)
+     - 62.3%
+   * - release-1.0
+     - demmin_chip
+     - final layout (ECO check 7), sign-off and release runs (commit 248f56b)
+     - 192
+     - 11,158 (top only; 28,937 with the engine)
+     - +0.327 func, +2.06 shift and capture
+     - 0
+     - +0.027
+     - 0
+     - 0 (DRC clean)
+     - 62.3%
