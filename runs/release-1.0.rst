@@ -83,6 +83,14 @@ parasitics):
    PASS chip-density
    every -fails run failed on its broken input, as it must
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=release-1.0``, with ``build/`` pointing at the final layout and its sign-off, wrote the 23
+files of ``build/handoff/`` (sealed GDS, LEF and Liberty per corner of both levels, netlists, the sign-off's SPEF per
+corner and the SDC of each mode) and MANIFEST.txt, at commit db57b20. make-signoff-01 wrote its own set for its
+layout.
+
 Release runs
 ------------
 
