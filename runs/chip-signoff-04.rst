@@ -190,3 +190,6 @@ before. ``signoff run --only clocks,electrical,slack`` on its result:
 The core_clk port registers now pass with 0.06 ps to spare. The dq enable flops stand behind a repair buffer on a
 clock net and a leaf buffer, about 0.3 ns later than the other memory pad flops, and a tree that balances the port
 registers on their own is the next step for them.
+
+The clean ``make signoff`` (make-signoff-01, at the commit before the enable drive step) built exactly the layout of
+ECO check 6, and the final layout is ECO check 7 taken through GDS and sign-off. Both are recorded in release-1.0.
