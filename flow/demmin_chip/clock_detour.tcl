@@ -164,10 +164,11 @@ proc clock_long_nets {block far_um radius_um} {
 }
 
 # Flops on trunk nets
-# The builder sometimes hangs a flop on a net that feeds several tree buffers. Such a net runs to
-# buffers far from its driver, and a flop at its far end got 154 ps of clock slew at typical (run
-# chip-signoff-03, frame_clk, 434 to 560 um from the driver). A flop further than the given distance from
-# the driver of a net with at least three tree buffers moves to the output of the nearest of them.
+# The builder sometimes hangs a flop on a net that feeds tree buffers. Such a net runs to buffers far
+# from its driver, and a flop at its far end got 154 ps of clock slew at typical (run chip-signoff-03,
+# frame_clk, 434 to 560 um from the driver), and 211 ps on a net with only two buffers (run
+# make-signoff-02, 685 um). A flop further than the given distance from the driver of a net with any
+# tree buffer moves to the output of the nearest of them, where that buffer is nearer than the driver.
 proc clock_trunk_flops {block far_um} {
   set far [ord::microns_to_dbu $far_um]
   set moved 0
@@ -191,12 +192,13 @@ proc clock_trunk_flops {block far_um} {
         lappend flops $iterm
       }
     }
-    if {$driver eq "NULL" || [llength $buffers] < 3 || ![llength $flops]} continue
+    if {$driver eq "NULL" || ![llength $buffers] || ![llength $flops]} continue
     if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
     lassign [[$driver getInst] getLocation] dx dy
     foreach flop $flops {
       lassign [[$flop getInst] getLocation] fx fy
-      if {abs($fx - $dx) + abs($fy - $dy) <= $far} continue
+      set from_driver [expr {abs($fx - $dx) + abs($fy - $dy)}]
+      if {$from_driver <= $far} continue
       set nearest ""
       set best 0
       foreach buffer $buffers {
@@ -207,6 +209,7 @@ proc clock_trunk_flops {block far_um} {
           set best $distance
         }
       }
+      if {$best >= $from_driver} continue
       set master [[$nearest getMaster] getName]
       set target [[$nearest findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
       $flop disconnect

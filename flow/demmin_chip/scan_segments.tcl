@@ -87,9 +87,11 @@ proc scan::ordered_flops_round {center} {
 proc scan::nearest_path {insts from} {
   set left {}
   foreach inst $insts {
-    lappend left [list {*}[scan::center $inst] $inst]
+    lappend left [list {*}[scan::center $inst] $inst [$inst getName]]
   }
-  set left [lsort -index 2 $left]
+
+  # Ties go to the first name. The text of an object handle is an address, which changes from run to run.
+  set left [lsort -index 3 $left]
   set path {}
   lassign $from x y
   while {[llength $left]} {
