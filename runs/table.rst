@@ -184,3 +184,14 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean)
      - 62.3%
+   * - make-signoff-02
+     - lzs_engine and demmin_chip
+     - make signoff from a clean checkout (commit ac67bd3); the top's scan stitch did not repeat
+     - 192
+     - 28,937 (engine 17,779, top 11,158)
+     - engine +0.209; top +0.190
+     - 0
+     - engine +0.047; top +0.025
+     - 0
+     - 0 (DRC clean at both levels)
+     - 62.3%
