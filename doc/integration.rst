@@ -245,8 +245,8 @@ shift zeros. A command loaded while the one before is still busy is dropped and 
 Power and IR drop
 -----------------
 
-The figures below are those of run release-1.0, with the activity of the testbench's throughput run at the typical
-corner, and of run make-signoff-01 for the engine's own drop.
+The figures below are those of run make-signoff-03, with the activity of the testbench's throughput run at the typical
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -257,25 +257,25 @@ corner, and of run make-signoff-01 for the engine's own drop.
      - Run
    * - Total power
      - 108.6 mW
-     - release-1.0
+     - make-signoff-03
    * - of it in the pads
      - 79.9 mW
-     - release-1.0
+     - make-signoff-03
    * - of it in the engine (from the engine's own run)
      - 13.8 mW
-     - make-signoff-01
+     - make-signoff-03
    * - of it in the SRAMs
      - 0.35 mW
-     - release-1.0
+     - make-signoff-03
    * - of it in the top's clock trees
      - 9.6 mW
-     - release-1.0
+     - make-signoff-03
    * - Worst static IR drop of the top, VDD and VSS
      - 1.81 mV and 1.79 mV (0.15%)
-     - release-1.0
+     - make-signoff-03
    * - Worst static IR drop of the engine
      - 0.07%
-     - make-signoff-01
+     - make-signoff-03
 
 The budget is 3% per rail, which is 36 mV on the 1.2 V core supply, shared as 2% for the top and 1% for the engine.
 The pads take most of the power. No figure for the drop on the I/O supply was made.
@@ -290,7 +290,7 @@ reset anything.
 There are eight scan chains. Chain i enters at ``fin_data[i]`` and passes the pad's three delay cells, then a gate
 that ``test_mode`` holds at 0 in functional mode, then engine chain i, then the top's segment i, and leaves through
 the ``fout_data[i]`` multiplexer. The chains are 780, 779, 779, 779, 778, 778, 778 and 778 flops long for chains 0 to
-7, of which 467 or 466 are the engine's (make scan-shift-chip and scan-shift-engine on the layout of run release-1.0).
+7, of which 467 or 466 are the engine's (make scan-shift-chip and scan-shift-engine on the layout of run make-signoff-03).
 
 A test pattern is applied as follows:
 
@@ -308,7 +308,7 @@ changes it only while ``core_clk`` is low. The other pins keep the tester timing
 valid 2 to 10 ns after the edge, outputs timed against the 40 ns cycle), and the memory outputs still follow
 ``mem_clk``, which in test mode is the inverted scan clock.
 
-Sign-off times the shift and capture modes at the slow, typical and fast corners. In run release-1.0 setup is met by
-2.06 ns and hold by 0.027 ns in both, and our flat timing across both levels agrees. Each clock multiplexer takes the
+Sign-off times the shift and capture modes at the slow, typical and fast corners. In run make-signoff-03 setup is met by
+2.05 ns and hold by 0.029 ns in both, and our flat timing across both levels agrees. Each clock multiplexer takes the
 test clock from its own buffer chain off the ``core_clk`` pad, so the port registers of every domain stand within
-0.55 ns of each other in shift mode.
+0.58 ns of their mean in shift mode.

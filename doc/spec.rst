@@ -406,7 +406,7 @@ more than 50 um (the kit's TM2.bR), in the ring as well as the straps.
 Floorplan record
 ~~~~~~~~~~~~~~~~
 
-The figures here are those of the final layout (run release-1.0). The DEMMIN-LZS floorplan record, generated from the same
+The figures here are those of the final layout (run make-signoff-03). The DEMMIN-LZS floorplan record, generated from the same
 databases by ``make floorplan-record``, lists every figure in full.
 
 The die is 2,660 um square and pad-limited (section Die size). The core is 1,935.36 um square at (362.88, 362.88), from
@@ -516,29 +516,29 @@ Latency from the pad at the slow corner in the func mode, engine flops included 
      - Tree cells (buffers and inverters, clock gates)
    * - ``core_clk``
      - 5,469
-     - 1.278 to 2.817
-     - 1.539
-     - 521, 39
+     - 1.281 to 2.819
+     - 1.538
+     - 524, 39
    * - ``frame_clk``
      - 552
-     - 1.352 to 2.071
-     - 0.719
-     - 162, 20
+     - 1.417 to 2.126
+     - 0.709
+     - 150, 20
    * - ``mem_fb_clk``
      - 160
-     - 1.734 to 1.979
-     - 0.245
+     - 1.706 to 2.085
+     - 0.379
      - 66, 8
    * - ``ring_clk``
      - 84
-     - 1.089 to 1.466
-     - 0.377
+     - 1.147 to 1.533
+     - 0.386
      - 21, 1
 
 The ``core_clk`` spread runs from the directory SRAM's clock pin (1.28 ns) to the slot 0 head table's read registers
-behind their clock gate (2.82 ns). Sign-off holds the registers on port paths to 0.5 ns of their mean for ``core_clk`` (0.49994 ns
-in this layout) and for ``mem_fb_clk`` (0.184 ns), and to 0.6 ns for ``frame_clk`` (0.177 ns). The five scan lockup
-latches open on the falling edge and are not in these figures (2.37 to 3.35 ns at that edge).
+behind their clock gate (2.82 ns). Sign-off holds the registers on port paths to 0.5 ns of their mean for ``core_clk`` (0.482 ns
+in this layout) and for ``mem_fb_clk`` (0.309 ns), and to 0.6 ns for ``frame_clk`` (0.166 ns). The five scan lockup
+latches open on the falling edge and are not in these figures (2.43 to 3.73 ns at that edge).
 
 Utilization is the standard cell area over the free row area, fill cells aside and the engine counted as a macro:
 
@@ -550,20 +550,20 @@ Utilization is the standard cell area over the free row area, fill cells aside a
      - Cell area (um2)
      - Utilization
    * - whole core
-     - 332,598
+     - 333,024
      - 20.7%
    * - quadrants, south-west, south-east, north-west, north-east
-     - 129,735, 63,680, 57,440, 81,742
-     - 26.6%, 18.3%, 13.7%, 23.0%
+     - 129,951, 63,667, 57,217, 82,189
+     - 26.7%, 18.3%, 13.7%, 23.1%
    * - 60 um channel round the engine
-     - 42,675
-     - 23.6%
+     - 42,902
+     - 23.7%
    * - 60 um in front of the slot bank SRAMs
-     - 2,581 to 5,445 each
-     - 14.2% to 20.7%
+     - 2,520 to 5,431 each
+     - 13.8% to 20.1%
    * - 60 um in front of the directory, input buffer and output buffer SRAMs
-     - 14,930, 13,516, 9,552
-     - 44.9%, 39.6%, 28.3%
+     - 14,804, 13,295, 9,639
+     - 44.6%, 38.9%, 28.6%
 
 Counted with the engine's own cells and the SRAMs, as the plan's 52% was meant, the core is at 62.3% (make
 utilization).
@@ -769,10 +769,11 @@ The engine's own tree takes 1.8 ns from its pin to its flops at the slow corner 
 must reach the engine's pin within 1.7 ns of the pad. The tree builder puts the engine's pin on the macro tree, which
 it balances over all nine SRAMs and which reached the engine at 2.35 ns. The flow therefore gives the engine's pin a
 buf_16 of its own beside the core_clk pad after the tree is built (flow/demmin_chip/cts_post.tcl), which reached it at
-1.12 ns. On the routed chip our insertion delay script measured 1.28 to 2.82 ns for core_clk and 1.35 to 2.07 ns for
-frame_clk at the slow corner, engine flops included (run release-1.0). The scan lockup latches open on the falling
-edge, which the clock pad passes 0.56 ns later than the rising one with the board's 1.0 ns edge, and they reach 3.35 ns
-at that edge. They are listed by the script but not held to the limit, which is set for flop and SRAM clock pins.
+1.12 ns. On the routed chip our insertion delay script measured 1.28 to 2.82 ns for core_clk and 1.42 to 2.13 ns for
+frame_clk at the slow corner, engine flops included (run make-signoff-03). The scan lockup latches open on the falling
+edge, which the clock pad passes 0.56 ns later than the rising one with the board's 1.0 ns edge, and they reach 3.73 ns
+at that edge (``scan_lockup_5_0``). They are listed by the script but not held to the limit, which is set for flop and
+SRAM clock pins. The latches work only in the test modes, whose timing sign-off meets.
 
 External memory outputs
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,18 +1,18 @@
 name,figure,value
 demmin_chip,bench_frame_cycles,3093
-demmin_chip,cell_area_um2,332598
+demmin_chip,cell_area_um2,333024
 demmin_chip,core_area_um2,3.74562e+06
 demmin_chip,die_area_um2,7.0756e+06
-demmin_chip,excepted_endpoints,6946
+demmin_chip,excepted_endpoints,6958
 demmin_chip,exceptions,24
-demmin_chip,hold_slack_ns,0.027287
+demmin_chip,hold_slack_ns,0.028547
 demmin_chip,max_delays_ns,10
 demmin_chip,period_ns,10
-demmin_chip,power_mw,108.642
-demmin_chip,setup_slack_ns,0.326748
+demmin_chip,power_mw,108.632
+demmin_chip,setup_slack_ns,0.018012
 demmin_chip,synth_cells,12030
-demmin_chip,timed_endpoints,22192
-demmin_chip,wire_length_um,1.79439e+06
+demmin_chip,timed_endpoints,22198
+demmin_chip,wire_length_um,1.8074e+06
 lzs_engine,bench_frame_cycles,3093
 lzs_engine,cell_area_um2,461250
 lzs_engine,core_area_um2,706908

@@ -195,3 +195,14 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean at both levels)
      - 62.3%
+   * - make-signoff-03
+     - lzs_engine and demmin_chip
+     - make signoff from a clean checkout (commit 90dfa72); the same top built a second time gave identical databases
+     - 192
+     - 28,937 (engine 17,779, top 11,158)
+     - engine +0.209; top +0.018 (one dq enable)
+     - 0
+     - engine +0.047; top +0.029
+     - 0
+     - 0 (DRC clean at both levels)
+     - 62.3%

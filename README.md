@@ -9,47 +9,51 @@ frame before. The chip is built in IHP SG13G2 with a 91-pad ring, nine two-port 
 
 ![Routed layout of demmin_chip](runs/layout.png)
 
-The picture is the routed top of run release-1.0 (runs/release-1.0.rst), drawn by `make chip-picture`
+The picture is the routed top of run make-signoff-03 (runs/make-signoff-03.rst), drawn by `make chip-picture`
 (flow/demmin_chip/floorplan_image.py): the top's cells green, the engine's own cells orange, the SRAMs and pad groups
 labelled by role, supply pads red and the TopMetal power straps drawn, fill left out.
 
 ## Status
 
-Release 1.0 (runs/release-1.0.rst) is not signed off. The engine passes its sign-off (SIGNOFF PASS in make-signoff-01) but not the
-release, whose mutant bar counts no extra bench: the chip bench alone catches 25 of 30 random mutants in the engine,
-one short of the bar. The top's sign-off of the final layout ended SIGNOFF FAIL with 28 checks passed, `electrical`
-open and `levels` failed. The open item is the 16 `mem_dq` pad pins, which carry the locked 10 pF board load plus the
-pad's own 0.27 pF, beyond the end of every bidirectional pad's delay tables in the kit (signoff/pending). The levels
-check read the engine's release run, the last run that had judged the engine's GDS, and so took the engine as failed.
-With the engine's sign-off run again on the same GDS, `signoff run --only levels` on the top passes (1 of 1 items). The
-top's release run fails on the open item and on levels. Everything else passes at both levels, and all of our own
-checks pass with each one's run on a broken input.
+The chip is not signed off. `make signoff` was run in one call from a clean checkout with an empty `build/` at commit
+90dfa72, the last commit that changed the design or its flow, since later ones change only documents and records (run
+make-signoff-03, 170 minutes). The engine passed (SIGNOFF PASS). The top ended SIGNOFF FAIL with 28 checks passed,
+`electrical` open and `record` failed. The open item is the 16 `mem_dq` pad pins, which carry the locked 10 pF board
+load plus the pad's own 0.27 pF, beyond the end of every bidirectional pad's delay tables in the kit
+(signoff/pending). The record check failed because runs/signoff.csv still held the figures of release-1.0's layout,
+and the new tree had moved two of them (the worst setup slack from +0.327 to +0.018 ns, and the count of excepted
+endpoints). The same layout, built a second time, gave SIGNOFF OPEN with `signoff run --record` (28 checks passed,
+`electrical` open), and the file now holds its figures. All of our own checks passed, each with its run on a broken
+input.
 
-`make signoff` was run once in one call from a clean checkout with an empty `build/` (run make-signoff-01, at commit
-31b4196). It took 178 minutes. The engine passed, and the top failed on one dq enable's output setup
-(-0.068 ns), which the ECO step of the next commit (cc22d7e) closes. The final layout is that flow's ECO rerun on the
-same route, taken through GDS, `signoff run` and our own checks (run release-1.0). The figures below are from
-release-1.0 unless the row names another run. The RTL is frozen (doc/spec.rst, sections RTL freeze and outline, and
-Changes after the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um core.
+The flow now repeats itself at a fixed thread count. The same commit's top, built a second time with 8 threads in a
+separate checkout, gave databases identical to make-signoff-03's byte for byte. Run make-signoff-02, at the commit
+before, had shown that the scan stitch broke ties by the text of object handles, which changes from run to run, and
+its new clock tree missed the clock slew limit at one flop (runs/make-signoff-02.rst). Release 1.0
+(runs/release-1.0.rst) is the earlier final layout and its release runs. The engine fails the release's mutant bar,
+which counts no extra bench: the chip bench alone catches 25 of 30 random mutants in the engine, one short of the bar.
+The RTL is frozen (doc/spec.rst, sections RTL freeze and outline, and Changes after the freeze), and the outline is
+the pad-limited 2,660 um die with a 1,935.36 um core. The figures below are from make-signoff-03 unless the row names
+another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
-| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | make-signoff-01 |
-| Hold met at every corner (engine) | +0.047 ns | make-signoff-01 |
-| 100 MHz at the slow corner, setup met in every mode (top) | func +0.327 ns, shift and capture +2.06 ns | release-1.0 |
-| Hold met at every corner (top) | +0.027 ns (shift and capture at fast), func +0.040 ns | release-1.0 |
-| Clock pin slew 150 ps at typical | 104.9 ps | release-1.0 |
-| Port registers within 0.5 ns of their mean (sign-off's clock check, core_clk in func) | 0.49994 ns | release-1.0 |
-| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.28 to 2.82 ns, frame_clk 1.35 to 2.07 ns at slow; the five scan lockup latches, which open on the falling edge, 2.37 to 3.35 ns at that edge | make insertion-delay on release-1.0 |
-| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency |
-| Static IR drop within 3% (2% top, 1% engine) | engine 0.071%, top 0.151% (108.6 mW, 79.9 mW of it in the pads) | make-signoff-01, release-1.0 |
-| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density; the kit's 1,090 Pad.fR markers inside pad cells not counted), LVS clean, density clean | make-signoff-01, release-1.0, make chip-density |
-| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip |
-| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x |
-| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | release-1.0 |
-| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its unit bench, 25 of 30 and 15 of 20 with the chip bench alone; chip 27 of 30 and 17 of 20 | make-signoff-01, engine release run, release-1.0 |
-| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | make-signoff-01, release-1.0 |
+| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | make-signoff-03 |
+| Hold met at every corner (engine) | +0.047 ns | make-signoff-03 |
+| 100 MHz at the slow corner, setup met in every mode (top) | func +0.018 ns (a dq enable's output to its pad), +2.06 ns between registers; shift and capture +2.05 ns | make-signoff-03 |
+| Hold met at every corner (top) | +0.029 ns (shift and capture at fast), func +0.035 ns | make-signoff-03 |
+| Clock pin slew 150 ps at typical | 118.9 ps | make-signoff-03 |
+| Port registers within 0.5 ns of their mean (sign-off's clock check, core_clk in func) | 0.482 ns | make-signoff-03 |
+| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.28 to 2.82 ns, frame_clk 1.42 to 2.13 ns at slow; the five scan lockup latches, which open on the falling edge, 2.43 to 3.73 ns at that edge | make insertion-delay in make-signoff-03 |
+| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency in make-signoff-03 |
+| Static IR drop within 3% (2% top, 1% engine) | engine 0.071%, top 0.151% (108.6 mW, 79.9 mW of it in the pads) | make-signoff-03 |
+| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density; the kit's 1,090 Pad.fR markers inside pad cells not counted), LVS clean, density clean (make chip-density) | make-signoff-03 |
+| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip in make-signoff-03 |
+| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x in make-signoff-03 |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | make-signoff-03 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its unit bench, 25 of 30 and 15 of 20 with the chip bench alone; chip 27 of 30 and 17 of 20 | make-signoff-03; the engine's release run of release-1.0 |
+| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | make-signoff-03 |
 
 ## Open items
 
@@ -58,12 +62,13 @@ Changes after the freeze), and the outline is the pad-limited 2,660 um die with 
   characterization falling short of the locked load (signoff/pending).
 - The engine meets the random-mutant bar only with its unit bench as an extra bench, which a release does not count
   (25 of 30 with the chip bench alone). The five survivors change nothing at the chip's pins (runs/mutants-04.rst).
-- The core_clk port registers pass with 0.06 ps to spare. The dq enable flops sit behind a repair buffer on a clock
-  net and a leaf buffer, about 0.3 ns after the other memory pad flops, and a small change to the tree could take them
-  over. A tree that balances the port registers on their own would give them margin.
-- `make signoff` from a clean checkout ran at commit 31b4196, one commit before the ECO's enable drive step. The final
-  layout was built by the same flow from the clock tree stage on an engine of the same netlist, LEF and Liberty, and
-  its ECO rerun with that step. No single `make signoff` call has run at the final commit.
+- Three figures pass with little to spare and have moved with every new tree: the output setup of the dq enables
+  (+0.018 ns here, +0.327 ns in release-1.0), the core_clk port registers (0.482 ns of 0.5 here, 0.49994 ns in
+  release-1.0) and the hold of the fastest paths (+0.029 ns). The ECO sizes each enable's drive and delay to its
+  window, but from the tree it is given. A tree that balances the memory pad flops and the dq enables on their own
+  would give both margin.
+- One scan lockup latch (`scan_lockup_5_0`) opens 3.73 ns after the clock pad's falling edge. The insertion limit is
+  set for flop and SRAM clock pins, and the latches work only in the test modes, whose timing sign-off meets.
 - The planned size is about 1,100 logic cells above what the design reaches at the largest accepted window.
 
 ## Using it
@@ -80,16 +85,16 @@ The test command, which CI runs through `.ci/run`:
 It runs the Python reference model's tests, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the engine's flow through placement with its floorplan and constraint checks and
 `signoff run --early`, the top's synthesis with `signoff run --early` on its netlist, and the short reset and crossing
-runs of the bench. On a clean clone with an empty HOME it took 19 minutes here (commit e72be8b).
+runs of the bench. On a clean clone with an empty HOME it took 19 minutes here (commit 41be1e9).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the top with seal ring and fill), runs the sign-off
 command on each level, our own checks and each check's run on a broken input, and writes the hand-off views (GDS, LEF,
 Liberty per corner, netlist, sign-off's SPEF per corner and the SDC of each mode, with a manifest of checksums) to
 `build/handoff/`. The engine's sign-off runs beside the top's build, and our checks run three at a time. It prints one
-PASS or FAIL line for each step. Run make-signoff-01 took 178 minutes in one call from a clean checkout:
-the engine's flow 38 minutes (its sign-off then ran beside the top's build), the top's flow 75 minutes from synthesis
-to the sealed GDS (42 of them in detailed routing and 15 in the ECO), the top's sign-off 47 minutes, most of it DRC,
-and our checks with their runs on broken inputs and the hand-off views about 16. Other targets:
+PASS or FAIL line for each step. Run make-signoff-03 took 170 minutes in one call from a clean checkout:
+the engine's flow 47 minutes (its sign-off then ran beside the top's build), the top's flow 62 minutes from synthesis
+to the sealed GDS (25 of them in detailed routing and 17 in the ECO), the top's sign-off 45 minutes, most of it DRC,
+and our checks with their runs on broken inputs and the hand-off views 16. Other targets:
 
 | Target | What it does |
 |---|---|
