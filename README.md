@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the Python reference model's tests, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the engine's flow through placement with its floorplan and constraint checks and
 `signoff run --early`, the top's synthesis with `signoff run --early` on its netlist, and the short reset and crossing
-runs of the bench. On a clean clone with an empty HOME it took 19 minutes here (commit 41be1e9).
+runs of the bench. On a clean clone with an empty HOME it took 18 minutes here (commit 814c20a).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the top with seal ring and fill), runs the sign-off
 command on each level, our own checks and each check's run on a broken input, and writes the hand-off views (GDS, LEF,
