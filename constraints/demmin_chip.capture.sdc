@@ -34,7 +34,15 @@ set_input_transition -max 2.0 [all_inputs]
 # edge, and mem_clk's edge, which follows core_clk's falling edge, moves with it.
 set_input_transition -min 0.2 [get_ports {core_clk frame_clk mem_fb_clk ring_clk}]
 set_input_transition -max 1.0 [get_ports {core_clk frame_clk mem_fb_clk ring_clk}]
+# Board loads. The frame bus and the ring carry the specification's 10 pF. The forwarded clock drives the
+# SRAM's clock pin and the return branch to the board's clock buffer (13 pF), and every other memory line one
+# SRAM pin and its trace (9 pF). Hold at the SRAM is also timed with the data lines at their lightest (an SRAM
+# pin of 3 pF and 1 pF of trace), since a light line arrives early against the heavier forwarded clock.
+# The figures are derived in the specification's board timing.
 set_load 10.0 [all_outputs]
+set_load 13.0 [get_ports mem_clk]
+set_load -max 9.0 [get_ports {mem_addr[*] mem_dq[*] mem_ce_n mem_we_n mem_oe_n}]
+set_load -min 4.0 [get_ports {mem_addr[*] mem_dq[*] mem_ce_n mem_we_n mem_oe_n}]
 
 # Frame data pins, driven and sampled by the tester
 set_input_delay -clock scan_clk -max 10.0 [get_ports {fin_data[*]}]

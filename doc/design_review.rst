@@ -3,7 +3,9 @@ DEMMIN-LZS design review
 
 The plan was reviewed before design work by reading it against the requirements and working concrete cases through it.
 Rows R1 to R14 are the faults recorded in the DEMMIN-LZS plan review, and rows R15 to R20 were found in a second reading
-of the plan. Row R21 came from the first synthesis with scan, where the flop counts of the two levels were known. Each
+of the plan. Row R21 came from the first synthesis with scan, where the flop counts of the two levels were known. Rows
+R22 and R23 come from the review of the corrections after closure (memory bus loads, the engine's own testbench and
+the memory interface clock branch), which was done by reading in the same way. Each
 row gives the case that fails, its severity, the fix now in the design (``doc/spec.rst`` and
 ``doc/interface.rst``) or the reason for none, and the test or run that covers it. A cover stays marked planned until
 its run has passed, and the table is updated as tests land.
@@ -172,3 +174,19 @@ its run has passed, and the table is updated as tests land.
      - The engine brings eight chains of 466 or 467 flops, and the top stitches its own flops in eight segments of 312
        or 313, one in front of each engine chain. Every chip chain then holds about 779 flops.
      - The flow's chain report and make scan-shift-chip (passed: eight chains of 778 to 780 flops).
+   * - R22
+     - serious
+     - ``mem_clk`` drives the SRAM's clock pin and the return branch to the board's clock buffer, about 13 pF, not the
+       9 pF of a data line. Timed at 9 pF the forwarded edge comes 0.5 to 0.7 ns early at the slow corner, and the dq
+       enables, whose turn-off does not depend on load, keep too little hold at the SRAM on the board.
+     - The constraints load ``mem_clk`` with 13 pF and every other memory line with 9 pF, and hold at the SRAM is also
+       timed with the data lines at their lightest load (4 pF). The forwarded clock lost its two delay cells and the
+       enables keep one each, derived in the specification, section Data enables, and every memory pad flop and the
+       ``mem_clk`` inverter hang on one clock branch of their own.
+     - Sign-off output setup and hold at every memory pin at the slow and fast corners (planned, make signoff).
+   * - R23
+     - minor
+     - At 9 pF a ``mem_dq`` pad pin carries about 9.3 pF against the 10 pF end of its tables, 0.7 pF of room. A longer
+       trace on the board would leave the pad's characterization without anyone noticing.
+     - The integration notes give the largest trace and SRAM pin capacitance per memory line.
+     - DEMMIN-LZS integration notes, section Context memory (written).

@@ -14,8 +14,9 @@ Pins and package
 The die has 91 pads for a 100-lead QFP. The memory pads are on the north (address) and east (data, controls and both
 memory clocks) sides, the frame input and ``frame_clk`` on the west, and the frame output, ring, ``core_clk``,
 ``rst_n``, ``test_mode`` and ``scan_en`` on the south. Each side has one core pair (VDD, VSS) and one I/O pair (IOVDD,
-IOVSS). Every output is a 16 mA pad, timed at a load of 10 pF. Each further picofarad adds about 0.17 ns to an output
-at the slow corner (the kit's table of ``sg13g2_IOPadOut16mA``).
+IOVSS). Every output is a 16 mA pad. The frame bus and ``ring_out`` are timed at a load of 10 pF, the memory lines at
+9 pF and ``mem_clk`` at 13 pF (section Context memory). Each further picofarad adds about 0.17 ns to an output at the
+slow corner (the kit's table of ``sg13g2_IOPadOut16mA``).
 
 Supplies
 --------
@@ -76,8 +77,9 @@ used, and may run or stand still.
 Board timing
 ------------
 
-Times are at the chip's pins, against the rising edge of the reference clock, at loads of 10 pF. The figures are those
-of the constraints, and the DEMMIN-LZS pad list repeats them for every pad.
+Times are at the chip's pins, against the rising edge of the reference clock, at the board loads of section Context
+memory for the memory lines and 10 pF elsewhere. The figures are those of the constraints, and the DEMMIN-LZS pad list
+repeats them for every pad.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +119,8 @@ pads (``core_clk``, ``frame_clk``, ``mem_fb_clk``, ``ring_clk``) an edge of 0.2 
 in test mode, and the constraints time the chip for exactly these ranges (the DEMMIN-LZS specification, section Board
 edges). A board driver into a long trace can be slower than 2.0 ns, so the
 SRAM's outputs on ``mem_dq``, the framer's outputs and ``frame_clk``, the ring master, the tester and the reset source
-must each be checked. ``mem_fb_clk`` needs particular care, because the chip's own ``mem_clk`` pad driving the full 10
-pF is slower than 1.0 ns at every corner. The return branch therefore needs a clock buffer on the board.
+must each be checked. ``mem_fb_clk`` needs particular care, because the chip's own ``mem_clk`` pad driving its 13 pF
+is slower than 1.0 ns at every corner. The return branch therefore needs a clock buffer on the board.
 
 The frame bus is system-synchronous, so the framer and the chip must receive ``frame_clk`` with the same delay.
 
@@ -145,7 +147,35 @@ Context memory
 --------------
 
 The memory is a 2M x 16 synchronous flow-through SRAM. Its contents need no initial value, because the chip reads a
-DLCI's words only after it has written them. The board must meet three rules:
+DLCI's words only after it has written them. The chip is timed with these loads on the memory lines, and the board must
+stay within them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Pins
+     - Load on the board
+     - Largest
+     - Smallest
+   * - ``mem_addr``, ``mem_dq``, ``mem_ce_n``, ``mem_we_n``, ``mem_oe_n``
+     - one SRAM pin (7 pF at most) and its trace (2 pF at most)
+     - 9 pF
+     - 4 pF
+   * - ``mem_clk``
+     - the SRAM's clock pin (7 pF), the trace to it (2 pF), the return branch (2 pF) and the input of the board's
+       clock buffer (2 pF)
+     - 13 pF
+     - 13 pF
+
+The smallest load of a data line (an SRAM pin of 3 pF and 1 pF of trace) is used for hold at the SRAM, since a light
+line switches early against the heavier forwarded clock. Note that the kit characterizes the bidirectional pads only
+up to 10 pF on the pad pin, and a ``mem_dq`` pin already carries the pad's own 0.27 pF and the wire to the package,
+about 9.3 pF at the largest load. A longer trace or a second SRAM on the bus leaves the pad's tables, and its timing is
+then not known.
+
+The board's clock buffer on the return branch sits beside the SRAM's clock pin, where the trace from ``mem_clk`` forks.
+Its output drives the return trace to ``mem_fb_clk``. The board must meet three rules:
 
 1. Route ``mem_addr``, ``mem_dq``, ``mem_ce_n``, ``mem_we_n`` and ``mem_oe_n`` to the SRAM with the same delay as
    ``mem_clk``. The chip is timed to give 3.5 ns of setup and 1.0 ns of hold at its pins, and every 0.1 ns of

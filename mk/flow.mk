@@ -113,7 +113,8 @@ CHIP_INPUTS_floorplan = $(addprefix $(CHIP_FLOW)/,config.mk protect.tcl pads.tcl
 CHIP_INPUTS_place = $(addprefix $(CHIP_FLOW)/,config.mk global_place_post.tcl pad_flops.tcl sram_flops.tcl pad_buffers.tcl scan_stitch.tcl \
 	scan_segments.tcl) \
 	$(FLOW_LIB_place)
-CHIP_INPUTS_cts = $(addprefix $(CHIP_FLOW)/,config.mk flow.sdc cts_pre.tcl cts_post.tcl clock_detour.tcl) \
+CHIP_INPUTS_cts = $(addprefix $(CHIP_FLOW)/,config.mk flow.sdc cts_pre.tcl cts_post.tcl clock_detour.tcl \
+	memory_clock.tcl) \
 	$(sort $(wildcard $(ROOT)/constraints/demmin_chip.*.sdc)) $(FLOW_LIB_cts)
 CHIP_INPUTS_route = $(addprefix $(CHIP_FLOW)/,config.mk global_route.tcl) $(FLOW_LIB_route)
 CHIP_INPUTS_eco = $(addprefix $(CHIP_FLOW)/,config.mk eco.tcl) $(ROOT)/flow/lib/settings.mk

@@ -56,6 +56,16 @@ proc drop_idle_clock_buffers {net} {
 }
 drop_idle_clock_buffers $tree_net
 
+# Memory interface branch
+# Stages 200 um apart, as in the rest of the tree. A padding buffer beside the next one adds about 0.09 ns at
+# the slow corner and a 200 um stage about 0.125 ns, which sets the model that the timer then corrects.
+source $::env(CHIP_FLOW)/memory_clock.tcl
+set memory_leaves [memory_clock_branch $block 200.0 0.09 0.175]
+memory_clock_balance $block $memory_leaves 0.09 1
+memory_clock_balance $block $memory_leaves 0.09 2
+memory_clock_lag $block $memory_leaves 2
+memory_clock_hold $block
+
 source $::env(CHIP_FLOW)/clock_detour.tcl
 clock_detours $block 15.0
 clock_long_nets $block 800.0 250.0

@@ -11,3 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: $released clock wrapper cells released for the tree"
+
+# The memory interface gets a branch of its own after the tree is built
+source $::env(CHIP_FLOW)/memory_clock.tcl
+memory_clock_park [ord::get_db_block]

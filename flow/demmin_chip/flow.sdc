@@ -6,10 +6,10 @@ set ::demmin_chip_scan_en_free 1
 source $::env(PROJECT_ROOT)/constraints/demmin_chip.func.sdc
 
 # Before the tree is built mem_clk is ideal and its edge would stand 5 ns ahead of where it reaches the
-# pin (inverter, two delay cells and the 16 mA pad into 10 pF), so repair would chase the memory outputs.
-# Until then we give it that much source latency. The flow reads the SDC again after the tree.
+# pin (the inverter and the 16 mA pad into 13 pF), so repair would chase the memory outputs. Until then we
+# give it that much source latency. The flow reads the SDC again after the tree.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  set_clock_latency -source 5.4 [get_clocks mem_clk]
+  set_clock_latency -source 4.8 [get_clocks mem_clk]
 } else {
   unset_clock_latency -source [get_clocks mem_clk]
 }

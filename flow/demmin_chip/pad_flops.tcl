@@ -21,11 +21,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# nearest point of the core outside every macro keep-out
+# Point of the core outside every macro keep-out with the shortest route to the pad pin. A point behind
+# a strip (on its side away from the pad) is reached only round one of the strip's ends, so its route is
+# counted that way. Taking the nearest keep-out edge instead put the dq 8 and 9 flops behind the east
+# strip, and their routes to the pads ran round it (0.22 pF on a dq enable, run make-signoff-03).
+proc route_length {x y keepout pin_x pin_y} {
+  lassign $keepout x1 y1 x2 y2
+  set direct [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  set behind [expr {($pin_x >= $x2 && $x <= $x1) || ($pin_x <= $x1 && $x >= $x2) ||
+                    ($pin_y >= $y2 && $y <= $y1) || ($pin_y <= $y1 && $y >= $y2)}]
+  if {!$behind} {
+    return $direct
+  }
+  if {$x <= $x1 || $x >= $x2} {
+    set around [expr {min(abs($y - $y1) + abs($pin_y - $y1), abs($y - $y2) + abs($pin_y - $y2))}]
+    return [expr {$around + abs($x - $pin_x)}]
+  }
+  set around [expr {min(abs($x - $x1) + abs($pin_x - $x1), abs($x - $x2) + abs($pin_x - $x2))}]
+  return [expr {$around + abs($y - $pin_y)}]
+}
+
 proc free_spot {x y} {
   set core $::pad_flop_core
   set inset $::pad_flop_inset
   set keepouts $::pad_flop_keepouts
+  set pin_x $x
+  set pin_y $y
   set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
   foreach pass {1 2} {
@@ -37,7 +58,7 @@ proc free_spot {x y} {
       set exits {}
       foreach {ex ey} [list $x1 $y $x2 $y $x $y1 $x $y2] {
         if {$ex > [$core xMin] && $ex < [$core xMax] && $ey > [$core yMin] && $ey < [$core yMax]} {
-          lappend exits [list [expr {abs($ex - $x) + abs($ey - $y)}] $ex $ey]
+          lappend exits [list [route_length $ex $ey $keepout $pin_x $pin_y] $ex $ey]
         }
       }
       lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
