@@ -28,64 +28,27 @@
     "sync": false
   },
   "bench": {
-    "top": "demmin_tb",
+    "top": "lzs_engine_tb",
     "files": [
-      "rtl/lib/clock_inv.v",
-      "rtl/lib/clock_mux.v",
-      "rtl/lib/delay_cell.v",
-      "rtl/lib/reset_sync.v",
-      "rtl/lib/sram_2p_1024x32.v",
-      "rtl/lib/sram_2p_512x16.v",
-      "rtl/lib/sram_2p_512x32.v",
-      "rtl/lib/sync_bit.v",
-      "rtl/core/clock_reset.v",
-      "rtl/core/context_manager.v",
-      "rtl/core/ctx_drainer.v",
-      "rtl/core/ctx_loader.v",
-      "rtl/core/demmin_core.v",
-      "rtl/core/directory.v",
-      "rtl/core/frame_rx.v",
-      "rtl/core/frame_tx.v",
-      "rtl/core/header_parser.v",
-      "rtl/core/in_buffer.v",
-      "rtl/core/in_buffer_byte_reader.v",
-      "rtl/core/in_buffer_ptr_xfer.v",
-      "rtl/core/mem_ctrl.v",
-      "rtl/core/mem_rd_fifo.v",
-      "rtl/core/out_buffer.v",
-      "rtl/core/ring_if.v",
-      "rtl/core/scan_pins.v",
-      "rtl/core/slot_bank.v",
-      "rtl/core/slot_xbar.v",
-      "rtl/chip/demmin_chip.v",
-      "tb/demmin_tb_pkg.sv",
-      "tb/context_sram.sv",
-      "tb/framer.sv",
-      "tb/ring_master.sv",
-      "tb/demmin_scoreboard.sv",
-      "tb/demmin_tb.sv"
+      "tests/unit/engine/slot_model.sv",
+      "tests/unit/engine/lzs_engine_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +board_delay_ns=3.0",
-      "+test=lengths +board_delay_ns=7.2",
-      "+test=runs +board_delay_ns=1.1",
-      "+test=history +board_delay_ns=4.4",
-      "+test=sequences +board_delay_ns=8.6",
-      "+test=reset_requests +board_delay_ns=2.5",
-      "+test=frame_reset +board_delay_ns=5.8",
-      "+test=core_reset +board_delay_ns=9.1",
-      "+test=chip_reset +board_delay_ns=0.8",
-      "+test=board_delay",
-      "+test=random +seed=1 +board_delay_ns=6.7",
-      "+test=random +seed=2 +board_delay_ns=3.3"
-    ],
-    "instance": "dut.u_core.u_engine"
+      "+test=workload",
+      "+test=lengths",
+      "+test=runs",
+      "+test=offsets",
+      "+test=edges",
+      "+test=history",
+      "+test=far",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/chip.py",

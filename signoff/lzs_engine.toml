@@ -7,16 +7,6 @@ synth = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/1_2_yosys.v"
 odb = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/6_final.odb"
 gds = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/6_final.gds"
 
-# The bench runs the engine where it stands in the chip, so the chip's SRAMs and pad cells are needed too.
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
@@ -65,11 +55,10 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
 
-# The engine's own unit bench, at its ports with behavioural slot banks
-[[extra_bench]]
-top = "lzs_engine_tb"
-files = ["tests/unit/engine/slot_model.sv", "tests/unit/engine/lzs_engine_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+# Power over the workload run's steady window, after every context has a history
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # Head table words
 # A head table entry is a valid bit (bit 15) and an 11-bit position. The SRAM word is 16 bits wide, so bits 14 to 11

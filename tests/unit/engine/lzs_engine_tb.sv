@@ -3,17 +3,23 @@
 
 module lzs_engine_tb;
 
-  // 0 keeps the engine's own depth, which the bench then measures from the preload reads
-  parameter int WINDOW_BYTES = 0;
-
   localparam int CONTEXTS = 4;
   localparam int TIMEOUT = 20000;
-  localparam realtime WATCHDOG_NS = 50.0e6;
+  localparam realtime WATCHDOG_NS = 4.0e6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #5 clk = ~clk;
+  // clock at +period_ns, 10 ns by default
+  real half_period_ns = 5.0;
+
+  initial begin
+    real period_ns;
+    period_ns = 10.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_period_ns = period_ns / 2.0;
+    forever #(half_period_ns) clk = ~clk;
+  end
 
   // engine ports
   logic        in_valid = 1'b0;
@@ -93,18 +99,14 @@ module lzs_engine_tb;
     .out_last(out_last), \
     .out_bytes(out_bytes)
 
-  generate
-    if (WINDOW_BYTES == 0) begin : design_depth
-      lzs_engine dut (`ENGINE_PORTS);
-    end else begin : chosen_depth
-      // A flattened engine netlist has no parameter, and this branch is not built for it.
-      /* verilator lint_off PINNOTFOUND */
-      lzs_engine #(
-        .WINDOW_BYTES(WINDOW_BYTES)
-      ) dut (`ENGINE_PORTS);
-      /* verilator lint_on PINNOTFOUND */
-    end
-  endgenerate
+  // make engine-unit builds the engine at other window depths through ENGINE_WINDOW_BYTES
+`ifdef ENGINE_WINDOW_BYTES
+  lzs_engine #(
+    .WINDOW_BYTES(`ENGINE_WINDOW_BYTES)
+  ) dut (`ENGINE_PORTS);
+`else
+  lzs_engine dut (`ENGINE_PORTS);
+`endif
 
   slot_model #(
     .CONTEXTS(CONTEXTS)
@@ -145,7 +147,7 @@ module lzs_engine_tb;
   int stream_total = 0;
   bit offset_seen [2048];
 
-  task automatic fail(string text);
+  function automatic void fail(string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
     if (errors > 20) begin
@@ -153,7 +155,7 @@ module lzs_engine_tb;
       $display("BENCH FAIL");
       $finish;
     end
-  endtask
+  endfunction
 
   // watchdog
   initial begin
@@ -192,7 +194,7 @@ module lzs_engine_tb;
   end
 
   // Window depth, from the preload reads (depth / 4 + 1 words) of the first frame that has any
-  int  window_depth = WINDOW_BYTES;
+  int  window_depth = 0;
   int  preload_reads = 0;
   bit  preload_counting = 1'b0;
 
@@ -380,6 +382,10 @@ module lzs_engine_tb;
 
   // one frame through the engine, or cut short by a reset abort_cycle cycles after its start
   int last_frame_cycles;
+  int last_start_cycle;
+  int last_done_cycle;
+  realtime last_start_ns;
+  realtime last_done_ns;
   int abort_cycle = -1;
   int aborts = 0;
   bit start_now = 1'b0;
@@ -391,7 +397,7 @@ module lzs_engine_tb;
   int stall_cycles = 0;
   int stall_left;
 
-  task automatic run_frame(int ctx, bit passthrough, bit reset, byte unsigned payload[$], int gap_percent);
+  task automatic drive_frame(int ctx, bit passthrough, bit reset, byte unsigned payload[$], int gap_percent);
     logic [47:0]  header;
     int           header_bytes;
     int           index;
@@ -434,6 +440,8 @@ module lzs_engine_tb;
     ctl_header_bytes = 3'(header_bytes);
     first_read_pending = !passthrough && fill0 != 0;
     start_cycle = cycle;
+    last_start_cycle = cycle;
+    last_start_ns = $realtime;
     @(negedge clk);
     ctl_start = 1'b0;
     ctl_header = {$urandom, $urandom};
@@ -515,6 +523,8 @@ module lzs_engine_tb;
       return;
     end
     last_frame_cycles = cycle - start_cycle;
+    last_done_cycle = cycle;
+    last_done_ns = $realtime;
     frames++;
     payload_total += payload.size();
 
@@ -583,6 +593,33 @@ module lzs_engine_tb;
       end
     end
   endtask
+
+  // Every frame is driven by one process. A task is compiled into each place that calls it, and
+  // the frame checks at some 35 calls made one coroutine that took minutes to compile.
+  int           request_ctx;
+  bit           request_copy;
+  bit           request_reset;
+  byte unsigned request_payload [$];
+  int           request_gap;
+  bit           request_pending = 1'b0;
+
+  task automatic run_frame(int ctx, bit passthrough, bit reset, byte unsigned payload[$], int gap_percent);
+    request_ctx = ctx;
+    request_copy = passthrough;
+    request_reset = reset;
+    request_payload = payload;
+    request_gap = gap_percent;
+    request_pending = 1'b1;
+    wait (!request_pending);
+  endtask
+
+  initial begin
+    forever begin
+      wait (request_pending);
+      drive_frame(request_ctx, request_copy, request_reset, request_payload, request_gap);
+      request_pending = 1'b0;
+    end
+  end
 
   // payloads
   function automatic void add_random(ref byte unsigned payload[$], input int count);
@@ -893,22 +930,52 @@ module lzs_engine_tb;
   int           distances [10] = '{5, 64, 100, 127, 128, 129, 200, 500, 1000, 1500};
   int           stale_fills [6];
   int           far_distances [10] = '{200, 300, 555, 1024, 1337, 1600, 2030, 2039, 2044, 2047};
-  int           sum_cycles;
-  int           seed_value;
+  int           sum_cycles = 0;
+  int           summed_frames = 0;
+  bit           expect_hash = 1'b0;
 
-  initial begin
-    seed_value = 1;
-    void'($value$plusargs("seed=%d", seed_value));
-    void'($urandom(seed_value));
-    for (int c = 0; c < CONTEXTS; c++) begin
-      fill_of[c] = 0;
-      wpos_of[c] = 0;
+  // The window depth comes from the preload of a frame whose history is not empty.
+  task automatic learn_depth(int ctx);
+    payload.delete();
+    add_text(payload, 8);
+    run_frame(ctx, 1'b0, 1'b1, payload, 0);
+    payload.delete();
+    add_text(payload, 8);
+    run_frame(ctx, 1'b0, 1'b0, payload, 0);
+    if (window_depth == 0) begin
+      fail("no window preload seen");
     end
-    repeat (5) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (3) @(negedge clk);
+  endtask
 
-    // short frames from an empty history, every length mod 4
+  // 180-byte input frames (178 payload bytes) of text back to back at the full rate, on a new
+  // context each time. The first two rounds give every context a history, and the steady
+  // window that the power figure takes starts after them.
+  task automatic test_workload();
+    localparam int WARM = 8;
+    localparam int STEADY = 96;
+    realtime from_ns;
+    int from_cycle;
+    for (int f = 0; f < WARM + STEADY; f++) begin
+      payload.delete();
+      add_text(payload, 178);
+      run_frame(f % CONTEXTS, 1'b0, f < CONTEXTS, payload, 0);
+      if (f == WARM) begin
+        from_ns = last_start_ns;
+        from_cycle = last_start_cycle;
+      end
+      if (f >= WARM) begin
+        sum_cycles += last_frame_cycles;
+        summed_frames++;
+      end
+    end
+    $display("FIGURE frame_cycles %0d", (last_done_cycle + 1 - from_cycle + STEADY / 2) / STEADY);
+    $display("FIGURE workload_from_ns %0d", longint'(from_ns));
+    $display("FIGURE workload_to_ns %0d", longint'(last_done_ns));
+  endtask
+
+  // short frames from an empty history, every length mod 4, then the window's bytes of one
+  // context against the empty history of another
+  task automatic test_lengths();
     for (int n = 1; n <= 16; n++) begin
       payload.delete();
       add_random(payload, n);
@@ -920,7 +987,19 @@ module lzs_engine_tb;
       run_frame(0, 1'b0, 1'b0, payload, 20);
     end
 
-    // runs of equal bytes, offset 1
+    payload.delete();
+    add_random(payload, 10);
+    run_frame(0, 1'b0, 1'b0, payload, 0);
+    payload.delete();
+    for (int i = 0; i < 6; i++) begin
+      payload.push_back(ring[0][(wpos_of[0] + 2047) % 2048]);
+    end
+    run_frame(2, 1'b0, 1'b1, payload, 0);
+  endtask
+
+  // runs of equal bytes at offset 1, then a long match followed by literals that fills the
+  // token FIFO
+  task automatic test_runs();
     foreach (runs[r]) begin
       payload.delete();
       add_random(payload, (runs[r] > 1500) ? 1 : 5);
@@ -929,7 +1008,17 @@ module lzs_engine_tb;
       run_frame(1, 1'b0, r == 0, payload, 0);
     end
 
-    // repeated blocks at 7-bit and 11-bit offsets inside one frame
+    payload.delete();
+    add_random(payload, 1);
+    add_run(payload, 1400);
+    add_random(payload, 190);
+    run_frame(1, 1'b0, 1'b0, payload, 0);
+  endtask
+
+  // repeated blocks at 7-bit and 11-bit offsets inside one frame, then a block exactly 2,030
+  // to 2,047 bytes back, with zeros between so that its head entries survive
+  task automatic test_offsets();
+    expect_hash = 1'b1;
     foreach (distances[d]) begin
       foreach (lengths[l]) begin
         if (distances[d] + lengths[l] <= 1598) begin
@@ -942,15 +1031,6 @@ module lzs_engine_tb;
       end
     end
 
-    // a long match followed by literals fills the token FIFO
-    payload.delete();
-    add_random(payload, 1);
-    add_run(payload, 1400);
-    add_random(payload, 190);
-    run_frame(1, 1'b0, 1'b0, payload, 0);
-
-    // a block exactly 2,030 to 2,047 bytes back, with zeros between so that its head
-    // entries survive
     for (int distance = 2030; distance <= 2047; distance++) begin
       payload.delete();
       add_random(payload, 24);
@@ -970,10 +1050,13 @@ module lzs_engine_tb;
         fail($sformatf("no match at offset %0d", distance));
       end
     end
+  endtask
 
-    // bytes one past the fill must never match: a history of zeros with three random
-    // bytes ending at position 2,049, then after a reset the same bytes are written
-    // again up to a fill f, and the next frame starts with the byte f + 1 back
+  // Bytes one past the fill must never match: a history of zeros with three random bytes
+  // ending at position 2,049, then after a reset the same bytes are written again up to a
+  // fill f, and the next frame starts with the byte f + 1 back. Then offsets at the edge of
+  // the bytes held, from 1 to the window depth.
+  task automatic test_edges();
     stale_fills = '{1, 7, window_depth - 1, window_depth, window_depth + 5, 2 * window_depth};
     foreach (stale_fills[n]) begin
       int fill_target;
@@ -1006,19 +1089,70 @@ module lzs_engine_tb;
       run_frame(1, 1'b0, 1'b0, payload, 0);
     end
 
-    // an empty history must not match the window's bytes of another context
-    payload.delete();
-    add_random(payload, 10);
-    run_frame(0, 1'b0, 1'b0, payload, 0);
-    payload.delete();
-    for (int i = 0; i < 6; i++) begin
-      payload.push_back(ring[0][(wpos_of[0] + 2047) % 2048]);
-    end
-    run_frame(2, 1'b0, 1'b1, payload, 0);
+    window_edges(2);
+  endtask
 
-    // core reset in the middle of a frame, during the preload, the payload and the
-    // drain, each followed by a frame that starts in the first cycle after the reset and
-    // by a frame on the same, now reset, context
+  // Consecutive frames of one context, the history filling past the window and wrapping; far
+  // candidates 2,030 to 2,047 bytes back in the wrapped history; blocks of the previous frame
+  // across the frame boundary; copied frames, which leave every history alone; and a reset of
+  // the used context, after which stale bytes must never match.
+  task automatic test_history();
+    expect_hash = 1'b1;
+    for (int f = 0; f < 40; f++) begin
+      payload.delete();
+      add_text(payload, $urandom_range(1, 300));
+      run_frame(3, 1'b0, f == 0, payload, (f % 3 == 0) ? 30 : 0);
+    end
+
+    for (int distance = 2030; distance <= 2047; distance++) begin
+      payload.delete();
+      add_random(payload, $urandom_range(0, 3));
+      add_history_copy(payload, 3, distance, 24);
+      add_random(payload, $urandom_range(0, 5));
+      run_frame(3, 1'b0, 1'b0, payload, 50);
+    end
+
+    for (int f = 0; f < 12; f++) begin
+      payload.delete();
+      add_history_copy(payload, 3, 150 + f * 150, 40 + f);
+      add_random(payload, f);
+      run_frame(3, 1'b0, 1'b0, payload, 0);
+    end
+
+    for (int ctx = 1; ctx < 3; ctx++) begin
+      payload.delete();
+      add_text(payload, 50 * ctx);
+      run_frame(ctx, 1'b0, 1'b1, payload, 0);
+    end
+    for (int f = 0; f < 6; f++) begin
+      payload.delete();
+      add_random(payload, $urandom_range(1, 200));
+      run_frame(f % CONTEXTS, 1'b1, 1'b0, payload, 10);
+    end
+
+    payload.delete();
+    add_history_copy(payload, 3, 100, 100);
+    run_frame(3, 1'b0, 1'b1, payload, 0);
+  endtask
+
+  // far repeats for the hash search, without and with an input stall before each repeat
+  task automatic test_far();
+    expect_hash = 1'b1;
+    foreach (far_distances[d]) begin
+      far_repeats(2, far_distances[d], 0);
+    end
+    for (int stall = 5; stall <= 9; stall++) begin
+      far_repeats(2, 2047, stall);
+    end
+    if (far_checked < far_skipped) begin
+      fail($sformatf("only %0d of %0d far repeats could be checked", far_checked, far_checked + far_skipped));
+    end
+  endtask
+
+  // Core reset in the middle of a frame, during the preload, the payload and the drain, each
+  // followed by a frame that starts in the first cycle after the reset and by a frame on the
+  // same, now reset, context. Then reset pulses at every cycle of a frame.
+  task automatic test_resets();
     for (int f = 0; f < 24; f++) begin
       payload.delete();
       add_text(payload, 150);
@@ -1033,43 +1167,12 @@ module lzs_engine_tb;
       run_frame(0, 1'b0, 1'b1, payload, 0);
     end
 
-    // consecutive frames of one context, the history filling past the window and wrapping
-    for (int f = 0; f < 40; f++) begin
-      payload.delete();
-      add_text(payload, $urandom_range(1, 300));
-      run_frame(3, 1'b0, f == 0, payload, (f % 3 == 0) ? 30 : 0);
-    end
+    pulse_resets();
+  endtask
 
-    // far candidates, 2,030 to 2,047 bytes back in a wrapped history
-    for (int distance = 2030; distance <= 2047; distance++) begin
-      payload.delete();
-      add_random(payload, $urandom_range(0, 3));
-      add_history_copy(payload, 3, distance, 24);
-      add_random(payload, $urandom_range(0, 5));
-      run_frame(3, 1'b0, 1'b0, payload, 50);
-    end
-
-    // blocks of the previous frame, across the frame boundary
-    for (int f = 0; f < 12; f++) begin
-      payload.delete();
-      add_history_copy(payload, 3, 150 + f * 150, 40 + f);
-      add_random(payload, f);
-      run_frame(3, 1'b0, 1'b0, payload, 0);
-    end
-
-    // passthrough frames leave the history alone
-    for (int f = 0; f < 6; f++) begin
-      payload.delete();
-      add_random(payload, $urandom_range(1, 200));
-      run_frame(f % CONTEXTS, 1'b1, 1'b0, payload, 10);
-    end
-
-    // reset of a used context: stale bytes must never match
-    payload.delete();
-    add_history_copy(payload, 3, 100, 100);
-    run_frame(3, 1'b0, 1'b1, payload, 0);
-
-    // random mix
+  // random mix of contexts, kinds, sizes, copied frames, resets and input gaps
+  task automatic test_random();
+    expect_hash = 1'b1;
     for (int f = 0; f < 300; f++) begin
       int ctx;
       int kind;
@@ -1101,40 +1204,60 @@ module lzs_engine_tb;
       end
       run_frame(ctx, $urandom_range(19) == 0, $urandom_range(24) == 0, payload, ($urandom_range(3) == 0) ? $urandom_range(60) : 0);
     end
+  endtask
 
-    // window edges, far repeats and reset pulses
-    window_edges(2);
-    foreach (far_distances[d]) begin
-      far_repeats(2, far_distances[d], 0);
+  initial begin
+    string test;
+    int    seed_value;
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    void'($urandom(seed_value));
+    test = "";
+    void'($value$plusargs("test=%s", test));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      fill_of[c] = 0;
+      wpos_of[c] = 0;
     end
-    for (int stall = 5; stall <= 9; stall++) begin
-      far_repeats(2, 2047, stall);
-    end
-    if (far_checked < far_skipped) begin
-      fail($sformatf("only %0d of %0d far repeats could be checked", far_checked, far_checked + far_skipped));
-    end
-    pulse_resets();
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
 
-    // 180-byte frames back to back, a new context each time
-    sum_cycles = 0;
-    for (int f = 0; f < 16; f++) begin
-      payload.delete();
-      add_text(payload, 178);
-      run_frame(f % CONTEXTS, 1'b0, 1'b0, payload, 0);
-      sum_cycles += last_frame_cycles;
+    // The workload starts from empty histories; every other run first learns the window depth.
+    if (test != "workload") begin
+      learn_depth(0);
     end
+
+    case (test)
+      "workload": test_workload();
+      "lengths":  test_lengths();
+      "runs":     test_runs();
+      "offsets":  test_offsets();
+      "edges":    test_edges();
+      "history":  test_history();
+      "far":      test_far();
+      "resets":   test_resets();
+      "random":   test_random();
+      default:    fail($sformatf("no run named '%s'", test));
+    endcase
 
     if (collisions != 0) begin
       fail($sformatf("%0d reads of an address in the cycle it was written", collisions));
     end
-    if (hash_matches == 0) begin
+    if (expect_hash && hash_matches == 0) begin
       fail("the hash search found no match");
     end
-    $display("W=%0d frames %0d, payload %0d bytes, LZS %0d bytes", window_depth, frames, payload_total, stream_total);
+    $display("%s: W=%0d frames %0d, payload %0d bytes, LZS %0d bytes", test, window_depth, frames, payload_total, stream_total);
     $display("tokens: %0d literals, %0d matches under 128, %0d window matches from 128, %0d hash matches", literals, near_matches, window_far_matches, hash_matches);
     $display("longest match %0d, farthest offset %0d", longest_match, farthest_match);
-    $display("180-byte frame: %0d cycles from ctl_start to ctl_done; %0d frames cut by a reset", sum_cycles / 16, aborts);
-    $display("far repeats: %0d checked, %0d left out by head table collisions", far_checked, far_skipped);
+    if (summed_frames > 0) begin
+      $display("180-byte frame: %0d cycles from ctl_start to ctl_done", sum_cycles / summed_frames);
+    end
+    if (aborts > 0) begin
+      $display("%0d frames cut by a reset", aborts);
+    end
+    if (far_checked + far_skipped > 0) begin
+      $display("far repeats: %0d checked, %0d left out by head table collisions", far_checked, far_skipped);
+    end
     if (errors == 0) begin
       $display("PASS");
       $display("BENCH PASS");
