@@ -247,6 +247,203 @@ module lzs_engine_tb;
     end
   end
 
+  // Frame rules of the engine's ports, taken at each rising edge. A frame runs from the
+  // cycle of ctl_start to the cycle of ctl_done.
+  bit           armed = 1'b0;
+  int           reset_cycles = 0;
+  bit           reset_fell = 1'b0;
+  bit           in_frame = 1'b0;
+  int           frame_age;
+  bit           frame_copy;
+  int           frame_fill;
+  int           frame_wpos;
+  byte unsigned taken [$];
+  bit           taken_last;
+  int           last_take_age;
+  int           hist_writes;
+  int           head_writes;
+  bit           ready_seen;
+  int           preload_words;
+  int           preload_word;
+  bit           slot_used;
+  bit           head_read_before;
+  logic [8:0]   head_read_entry;
+  logic [8:0]   held_wr_addr;
+  logic [31:0]  held_wr_data;
+  logic [3:0]   held_wr_mask;
+
+  // A reset pulse shorter than a cycle falls between two edges, so it is latched here.
+  always @(negedge rst_n) begin
+    reset_fell = 1'b1;
+  end
+
+  function automatic logic [8:0] hash_of(byte unsigned a, byte unsigned b, byte unsigned c);
+    return {a, 1'b0} ^ {b[3:0], b[7:3]} ^ {1'b0, c};
+  endfunction
+
+  function automatic void begin_frame();
+    in_frame = 1'b1;
+    frame_age = 0;
+    frame_copy = ctl_passthrough;
+    frame_fill = ctl_reset ? 0 : int'(ctl_fill);
+    frame_wpos = ctl_reset ? 0 : int'(ctl_wpos);
+    taken.delete();
+    taken_last = 1'b0;
+    last_take_age = -1;
+    hist_writes = 0;
+    head_writes = 0;
+    ready_seen = 1'b0;
+    preload_words = 0;
+    preload_word = -1;
+    slot_used = 1'b0;
+    head_read_before = 1'b0;
+  endfunction
+
+  function automatic void check_slot();
+    int position;
+    int lane;
+    int newest;
+
+    if ((hist_rd_en || hist_wr_en || head_rd_en || head_wr_en) && frame_copy && !slot_used) begin
+      fail("copied frame accessed the slot");
+    end
+    slot_used |= hist_rd_en || hist_wr_en || head_rd_en || head_wr_en;
+
+    // preload
+    if (hist_rd_en && !ready_seen) begin
+      if (preload_words > 0 && int'(hist_rd_addr) != (preload_word + 1) % 512) begin
+        fail($sformatf("preload read of word %0d after word %0d", hist_rd_addr, preload_word));
+      end
+      preload_words++;
+      preload_word = hist_rd_addr;
+    end
+    if (in_ready && !ready_seen) begin
+      ready_seen = 1'b1;
+      newest = (frame_wpos + 2047) % 2048;
+      if ((preload_words != 0) != (!frame_copy && frame_fill != 0)) begin
+        fail($sformatf("%0d preload reads with fill %0d%s", preload_words, frame_fill, frame_copy ? " (copied)" : ""));
+      end else if (preload_words != 0 && preload_word != newest / 4) begin
+        fail($sformatf("preload ends at word %0d, the newest byte %0d is in word %0d", preload_word, newest, newest / 4));
+      end
+    end
+
+    // history writes
+    if (hist_wr_en) begin
+      position = (frame_wpos + hist_writes) % 2048;
+      lane = position % 4;
+      if (frame_copy || hist_writes >= taken.size()) begin
+        fail($sformatf("history write %0d with %0d payload bytes taken", hist_writes, taken.size()));
+      end else if (int'(hist_wr_addr) != position / 4 || hist_wr_mask != 4'b0001 << lane
+                   || hist_wr_data[8*lane +: 8] != taken[hist_writes]) begin
+        fail($sformatf("history write %0d is word %0d mask %b byte %02x, expected word %0d mask %b byte %02x",
+                       hist_writes, hist_wr_addr, hist_wr_mask, hist_wr_data[8*lane +: 8],
+                       position / 4, 4'b0001 << lane, taken[hist_writes]));
+      end
+      hist_writes++;
+    end
+
+    // head table
+    if (head_read_before && !(head_wr_en && head_wr_addr == head_read_entry)) begin
+      fail($sformatf("head table read of entry %0d not followed by its write", head_read_entry));
+    end
+    if (head_wr_en) begin
+      position = (frame_wpos + head_writes) % 2048;
+      if (frame_copy || head_writes + 2 >= taken.size()) begin
+        fail($sformatf("head table write %0d with %0d payload bytes taken", head_writes, taken.size()));
+      end else if (head_wr_data != {1'b1, 4'd0, 11'(position)}
+                   || head_wr_addr != hash_of(taken[head_writes], taken[head_writes + 1], taken[head_writes + 2])) begin
+        fail($sformatf("head table write %0d is entry %0d data %04x, expected entry %0d data %04x", head_writes,
+                       head_wr_addr, head_wr_data, hash_of(taken[head_writes], taken[head_writes + 1],
+                       taken[head_writes + 2]), {1'b1, 4'd0, 11'(position)}));
+      end
+      head_writes++;
+    end
+    head_read_before = head_rd_en;
+    head_read_entry = head_rd_addr;
+  endfunction
+
+  function automatic void end_frame();
+    if (!taken_last) begin
+      fail("ctl_done before the in_last byte was taken");
+    end
+    if (!frame_copy && hist_writes != taken.size()) begin
+      fail($sformatf("%0d history writes for %0d payload bytes", hist_writes, taken.size()));
+    end
+    if (!frame_copy && head_writes != ((taken.size() > 2) ? taken.size() - 2 : 0)) begin
+      fail($sformatf("%0d head table writes for %0d payload bytes", head_writes, taken.size()));
+    end
+    in_frame = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    // judge nothing before the first reset has acted for a cycle
+    reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    if (!armed && reset_cycles >= 2) begin
+      armed = 1'b1;
+      held_wr_addr = hist_wr_addr;
+      held_wr_data = hist_wr_data;
+      held_wr_mask = hist_wr_mask;
+    end
+
+    if (armed) begin
+      // The history write port is still between writes, but a reset that cuts a write short may move it once.
+      if (!hist_wr_en && !reset_fell
+          && (hist_wr_addr != held_wr_addr || hist_wr_data != held_wr_data || hist_wr_mask != held_wr_mask)) begin
+        fail($sformatf("history write port moved without hist_wr_en (word %0d mask %b data %08x)%s",
+                       hist_wr_addr, hist_wr_mask, hist_wr_data, rst_n ? "" : " during rst_n"));
+      end
+      held_wr_addr = hist_wr_addr;
+      held_wr_data = hist_wr_data;
+      held_wr_mask = hist_wr_mask;
+
+      if (!rst_n || reset_fell) begin
+        in_frame = 1'b0;
+      end
+      if (rst_n && !in_frame) begin
+        if (hist_rd_en || hist_wr_en || head_rd_en || head_wr_en) begin
+          fail($sformatf("slot access outside a frame (reads %b %b, writes %b %b)",
+                         hist_rd_en, head_rd_en, hist_wr_en, head_wr_en));
+        end
+        if (out_valid || in_ready || ctl_busy || ctl_done) begin
+          fail($sformatf("outside a frame out_valid %b in_ready %b ctl_busy %b ctl_done %b",
+                         out_valid, in_ready, ctl_busy, ctl_done));
+        end
+        if (ctl_start) begin
+          begin_frame();
+        end
+      end else if (rst_n) begin
+        frame_age++;
+        if (ctl_start) begin
+          fail("ctl_start while a frame is in progress");
+        end
+        if (ctl_busy != (frame_age >= 2 && !ctl_done)) begin
+          fail($sformatf("ctl_busy %b in cycle %0d of the frame (ctl_done %b)", ctl_busy, frame_age, ctl_done));
+        end
+
+        // payload intake
+        if (in_valid && in_ready) begin
+          if (taken_last) begin
+            fail("payload byte taken after in_last");
+          end
+          taken.push_back(in_data);
+          if (in_last) begin
+            taken_last = 1'b1;
+            last_take_age = frame_age;
+          end
+        end
+        if (taken_last && frame_age > last_take_age && in_ready != (frame_age == last_take_age + 1)) begin
+          fail($sformatf("in_ready %b %0d cycles after the in_last byte", in_ready, frame_age - last_take_age));
+        end
+
+        check_slot();
+        if (ctl_done) begin
+          end_frame();
+        end
+      end
+    end
+    reset_fell = 1'b0;
+  end
+
   // LZS decompressor
   byte unsigned stream [$];
   int           bit_position;
