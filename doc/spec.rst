@@ -932,7 +932,9 @@ Power and IR drop
 The static IR drop must stay within 3% per rail, which is 36 mV on the 1.2 V core supply. The engine's drop adds to the
 top's drop at the engine's supply pins, so we share the budget as 2% (24 mV) for the top and 1% (12 mV) for the engine.
 The engine is compact and fed through TopMetal1 straps over its whole area, while the top carries current from the pads
-across about 1 mm to the centre. The sign-off IR analysis uses the activity of the throughput run.
+across about 1 mm to the centre. The sign-off IR analysis of each level uses the activity of its own testbench's
+workload: the chip's throughput run for the top, and for the engine a run of its unit testbench that compresses
+180-byte frames back to back at the full rate, with a context change on every frame.
 
 Cells and area
 ~~~~~~~~~~~~~~
