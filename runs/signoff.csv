@@ -13,7 +13,9 @@ demmin_chip,setup_slack_ns,0.018012
 demmin_chip,synth_cells,12030
 demmin_chip,timed_endpoints,22198
 demmin_chip,wire_length_um,1.8074e+06
-lzs_engine,bench_frame_cycles,3093
+lzs_engine,bench_frame_cycles,256
+lzs_engine,bench_workload_from_ns,18890
+lzs_engine,bench_workload_to_ns,264900
 lzs_engine,cell_area_um2,461250
 lzs_engine,core_area_um2,706908
 lzs_engine,die_area_um2,717511
@@ -21,7 +23,7 @@ lzs_engine,excepted_endpoints,0
 lzs_engine,exceptions,2
 lzs_engine,hold_slack_ns,0.046936
 lzs_engine,period_ns,10
-lzs_engine,power_mw,13.7579
+lzs_engine,power_mw,36.4285
 lzs_engine,setup_slack_ns,0.209234
 lzs_engine,synth_cells,18850
 lzs_engine,timed_endpoints,16668
