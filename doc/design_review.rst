@@ -72,7 +72,8 @@ its run has passed, and the table is updated as tests land.
        0.17 ns of setup slack, and -0.13 ns with derating on the unshared rising and falling trees.
      - Every memory output comes from a flop beside its pad, and ``mem_clk`` from an inverter on the same leaf level
        followed by about 1 ns of delay cells. The margins are derived from the kit in ``doc/spec.rst``, section
-       Budgets.
+       Budgets. With the memory bus loads of row R22 the delay cells were removed, and the flops and the inverter got
+       a clock branch of their own.
      - Sign-off timing of the memory ports at both corners (run chip-signoff-02: address, control and write data met,
        one dq enable 0.086 ns short at slow after the ECO, listed in signoff/pending).
    * - R8
@@ -106,7 +107,8 @@ its run has passed, and the table is updated as tests land.
      - minor
      - The memory hold margin is about 2.8 ns at the slow corner, not over 4 ns, because the input pad's 0.55 ns of
        duty-cycle distortion moves the inverted edge.
-     - The distortion is stated and the fixed delay allows for it. The derated margins are in ``doc/spec.rst``.
+     - The distortion is stated and the fixed delay allowed for it. The derated margins are in ``doc/spec.rst``. With
+       13 pF on ``mem_clk`` (row R22) the clock pad itself now gives that delay.
      - Sign-off hold on the memory ports at both corners (met in run chip-signoff-02, after one delay cell on each dq
        enable).
    * - R13

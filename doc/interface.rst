@@ -122,7 +122,8 @@ The four clock pins are asynchronous to each other.
 Board timing
 ------------
 
-Times are at the pins, against the rising edge of the reference clock pin, at the slow and fast corners. Loads are 10 pF.
+Times are at the pins, against the rising edge of the reference clock pin, at the slow and fast corners. Loads are 10 pF
+on the frame bus and the ring, 13 pF on ``mem_clk``, and 9 pF on every other memory line, with 4 pF for hold.
 
 .. list-table::
    :header-rows: 1

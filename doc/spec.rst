@@ -775,13 +775,69 @@ edge, which the clock pad passes 0.56 ns later than the rising one with the boar
 at that edge (``scan_lockup_5_0``). They are listed by the script but not held to the limit, which is set for flop and
 SRAM clock pins. The latches work only in the test modes, whose timing sign-off meets.
 
+Memory interface clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every margin at the SRAM is set by the clock arrivals at the memory pad flops, the dq enable flops and the ``mem_clk``
+inverter, so these 57 sinks get one branch of their own from the ``core_clk`` pad (flow/demmin_chip/memory_clock.tcl).
+Before the tree is built they are taken off the ``core_clk`` net, so the tree builder balances the rest of the core
+without them. After it, the script groups them along the pad ring into leaves of up to eight (the north edge from west
+to east, then the east edge from north to south, at most 240 um per leaf), with the inverter on a leaf of its own.
+Each leaf gets a path from a root buffer beside the pad, north between the south SRAMs, along the channel below the
+engine, up beside the engine on the shorter side and along the channel below the north SRAMs. Buffers
+(``sg13g2_buf_16``) stand every 200 um along these paths, and paths that run together share them. A leaf nearer the
+pad gets padding buffers beside its leaf buffer, first from a delay model (0.09 ns a buffer and 0.175 ns/mm of path at
+the slow corner) and then in two passes from the timer's arrival at each leaf. Last, the inverter's leaf gets two more
+buffers (section Data enables). The branch's buffers and nets are marked so that no later repair or clock step changes
+them.
+
+On the clock tree database of run mem-branch-01 the branch has 101 buffers. Its 56 flops see their clock 2.86 to
+2.96 ns after the pad pin at the slow corner and 1.35 to 1.42 ns at the fast corner, and the inverter 3.05 and 1.47 ns.
+The farthest leaf, at the north-east corner, lies 2.9 mm along its path from the pad.
+
+Board loads
+~~~~~~~~~~~
+
+Every line of the frame bus and the ring carries the specification's 10 pF. The memory lines are shorter and each
+drives one SRAM pin, so they are loaded as follows, in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Pins
+     - Load
+     - Largest
+     - Smallest
+   * - ``mem_addr``, ``mem_dq``, ``mem_ce_n``, ``mem_we_n``, ``mem_oe_n``
+     - one SRAM pin of at most 7 pF and about 2 pF of trace
+     - 9 pF
+     - 4 pF
+   * - ``mem_clk``
+     - the SRAM's clock pin (7 pF) and its trace (2 pF), and the return branch to the board's clock buffer (2 pF of
+       trace and 2 pF of buffer input)
+     - 13 pF
+     - 13 pF
+
+The largest load sets the output delay for setup. The smallest (an SRAM pin of 3 pF and 1 pF of trace) is given with
+``set_load -min`` and sets it for hold, since a light data line switches early against the heavier forwarded clock.
+Each ``mem_dq`` pad pin then carries about 9.3 pF with the pad's own 0.27 pF, inside the 10 pF at which the kit's
+bidirectional pads end their tables. That leaves 0.7 pF for a longer trace, which the integration notes state.
+
 External memory outputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The address, controls and write data must meet 3.5 ns of setup and 1.0 ns of hold at the SRAM against ``mem_clk``. With
-the board traces matched, we check them at the chip's pins. Data are launched on the rising edge of ``core_clk`` at the
-pin. ``mem_clk`` rises from the falling edge of ``core_clk``, 5 ns later, so its path contains the input pad's falling
-delay, which is longer than the rising delay. This duty-cycle distortion moves the ``mem_clk`` edge later.
+the board traces matched, we check them at the chip's pins. Data are launched on the rising edge of ``core_clk`` by
+flops beside their pads. ``mem_clk`` rises from the falling edge of ``core_clk``, 5 ns later, through an inverter that
+drives its pad directly. Its path therefore contains the input pad's falling delay, which is longer than the rising
+delay, and this duty-cycle distortion moves the ``mem_clk`` edge later. The 13 pF on ``mem_clk`` moves it later again,
+by about 0.5 ns against a 9 pF data line at the slow corner and by 1.7 ns against a 4 pF one.
+
+The pad flops, the dq enable flops and the inverter hang on a clock branch of their own (section Memory interface
+clock branch), so their clock arrivals differ by little. The table gives the timer's figures at the clock tree stage of
+run mem-branch-01 (estimated wires, the board's edges of section Board edges), with the 5% derates of the path in
+which each figure limits the margin.
 
 .. list-table::
    :header-rows: 1
@@ -790,43 +846,38 @@ delay, which is longer than the rising delay. This duty-cycle distortion moves t
    * - Figure
      - Slow
      - Fast
-   * - ``sg13g2_IOPadIn`` rising, falling (0.12 ns edge, 30 fF)
-     - 0.14, 0.69 ns
-     - 0.06, 0.30 ns
-   * - distortion of the inverted edge
-     - 0.55 ns
-     - 0.25 ns
-   * - ``clock_inv`` and two ``delay_cell`` (the second drives the pad)
-     - 0.05 + 0.56 + 0.79 = 1.40 ns
-     - 0.61 ns
-   * - pad flop clock to output, into the pad
-     - 0.49 to 0.53 ns
-     - 0.22 to 0.24 ns
-   * - 16 mA output pad at 10 pF (``IOPadOut16mA``, ``IOPadInOut16mA``)
-     - 4.06 to 4.38 ns
-     - 1.50 to 1.87 ns
-   * - tree from the pad to the pad flops and the inverter (estimate)
-     - 3.0 ns
-     - 1.5 ns
-   * - ``mem_clk`` edge at the pin, after the launch edge
-     - 14.45 ns
-     - 9.29 ns
-   * - data at the pins, after the launch edge
-     - 7.68 to 8.05 ns
-     - 3.30 to 3.69 ns
-   * - setup margin without derating, with derating
-     - 2.60, 1.73 ns
-     - 1.80, 1.41 ns
-   * - hold margin without derating, with derating
-     - 2.18, 1.32 ns
-     - 2.96, 2.58 ns
+   * - ``sg13g2_IOPadIn`` on ``core_clk``, rising (data), falling (``mem_clk`` for setup, for hold)
+     - 0.36 to 0.40, 0.93, 1.59 ns
+     - 0.13 to 0.15, 0.44, 1.07 ns
+   * - branch from the pad's output to the pad flops, to the inverter
+     - 2.27 to 2.56 ns, 2.65 ns
+     - 1.05 to 1.27 ns, 1.32 ns
+   * - pad flop clock to output
+     - 0.36 to 0.39 ns
+     - 0.15 to 0.17 ns
+   * - ``sg13g2_IOPadOut16mA`` rising at 9 pF (setup), falling at 4 pF (hold)
+     - 4.35, 2.97 ns
+     - 1.89, 1.04 ns
+   * - ``mem_clk`` inverter, and ``sg13g2_IOPadOut16mA`` at 13 pF (setup, hold)
+     - 0.08, 4.55 and 5.04 ns
+     - 0.03, 1.96 and 2.17 ns
+   * - setup and hold margin of the addresses and controls
+     - +1.55, +0.68 ns
+     - +1.44, +1.82 ns
 
-The derated figures give no credit for the tree that the pad flops and the inverter share, since one path uses its
-rising edge and the other its falling edge. With that credit each derated figure gains about 0.3 ns. The tightest
-margins are hold at the slow corner (1.3 ns) and setup at the fast corner (1.4 ns). Setup is smallest at fast because
-the delay cells shrink to 0.6 ns there. Skew between the inverter and a pad flop, duty-cycle error of the board clock
-and trace mismatch on the board each move the margin from one side to the other, 0.1 ns for 0.1 ns. A ``core_clk`` edge
-of 1 ns at the pin raises the distortion to 0.94 ns at slow and takes 0.39 ns from hold.
+Setup is comfortable at both corners. Hold is smallest at the slow corner, where the 13 pF clock pad (5.04 ns) stands
+2.1 ns behind a 4 pF data pad (2.97 ns) and the falling input delay adds 1.2 ns of distortion. The data lines of
+``mem_dq`` have about the margins of the addresses, and their enables set the figures of the port (section Data
+enables).
+
+Skew between the inverter and a pad flop, duty-cycle error of the board clock and trace mismatch on the board each move
+margin from one side to the other, 0.1 ns for 0.1 ns. A slower ``core_clk`` edge at the pin raises the distortion, at
+the slow corner by about 0.6 ns between 0.2 and 1.0 ns of edge, and takes it from hold.
+
+The plan gave ``mem_clk`` a fixed delay of about 1 ns after the inverter (two ``delay_cell`` instances), which centred
+the window when every memory line carried 10 pF. With the forwarded clock at 13 pF and the data lines at 4 pF for hold,
+that delay left the addresses 0.61 ns short of hold at the slow corner on the layout of run make-signoff-03, so the
+two delay cells were removed (run mem-branch-01).
 
 Data enables
 ~~~~~~~~~~~~
@@ -835,17 +886,23 @@ Each ``mem_dq`` pad's enable (``c2p_en``) comes from its own flop beside the pad
 data, and passes one ``delay_cell`` before the pad. The enable has the data's window at the SRAM: the driver must be on
 3.5 ns before the ``mem_clk`` edge of the first write (setup) and must stay on for 1.0 ns after the edge of the last
 write (hold). It must also be off before read data can return, which the memory controller gives a whole turnaround
-cycle. At 10 pF the pad turns its driver on about as fast as it passes data (4.33 against 4.31 ns rising at slow,
-1.88 against 1.85 ns at fast, ``IOPadInOut16mA``), but turns it off in 0.79 to 0.85 ns at fast, about 1 ns sooner than
-a data change. The enable's hold is therefore the tighter side, and the delay cell gives it back about 0.3 ns at fast
-while taking about 0.6 ns of setup at slow. The enable flop stays beside its pad, so only the route and the pad's own
-delay differ from pad to pad. Sign-off holds every enable to the output budget of ``mem_dq``
-(``set_output_delay`` 3.5 ns and -1.0 ns against ``mem_clk``), so the margin on each side is read from its timing.
+cycle.
 
-On the routed top the enables had about 1.2 ns of setup and up to 0.2 ns too little hold at slow, since the route
-to each pad differs. The ECO therefore reads each enable's setup and hold slack at the slow corner and, where hold
-is short, puts a delay cell in front of the pad that moves the enable by half the difference of the two, so that it
-sits in the middle of its window (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, flow/demmin_chip/eco.tcl).
+The pad turns its driver on more slowly than it passes data, and turns it off in a time that does not depend on the
+load. At 9.3 pF on the pad pin ``sg13g2_IOPadInOut16mA`` turns on in 4.51 ns at slow and 1.95 ns at fast, and at
+4.2 pF it turns off in 1.98 and 0.78 ns (the timer's figures, as in the table of section External memory outputs). The
+enable's window is therefore narrower than the data's, by about 1.1 ns at the slow corner. Against the 13 pF clock, whose edge now comes later, the turn-off is the side at risk,
+and the delay cell (0.71 to 0.80 ns at slow, 0.30 to 0.35 ns at fast) moves it towards the middle. The branch then moves
+the ``mem_clk`` inverter two buffers later than the pad flops, about 0.2 ns at slow and 0.1 ns at fast, because with its
+leaf balanced the enables kept +0.10 ns of setup and +0.54 ns of hold at slow. At the clock tree stage of run
+mem-branch-01 every enable keeps at least +0.27 ns of setup and +0.35 ns of hold at slow, and +0.88 and +1.78 ns at
+fast, before any ECO.
+
+Sign-off holds every enable to the output budget of ``mem_dq`` (``set_output_delay`` 3.5 ns and -1.0 ns against
+``mem_clk``), so the margin on each side is read from its timing. Because the route to each pad differs, the ECO still
+reads each enable's setup and hold slack at the slow corner and, where one side is short, puts a delay cell or a buffer
+in front of the pad that moves the enable by half the difference of the two, so that it sits in the middle of its window
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``, flow/demmin_chip/eco.tcl).
 
 Board edges
 ~~~~~~~~~~~
@@ -869,7 +926,7 @@ edge, 1.2 ns at 1 ns and 2.2 ns at 2 ns into the 93 fF that the pad drives, slow
 2.0 ns on ``core_clk`` the ``mem_clk`` edge came about 1 ns later and the dq enables missed their 1.0 ns hold at the SRAM
 by up to 0.99 ns at slow (sign-off of the routed top of run chip-signoff-03, before its ECO). At 1.0 ns the table in
 External memory outputs loses 0.39 ns of hold, as derived there. ``mem_fb_clk`` is the board's return of ``mem_clk``,
-whose own pad edge into the full 10 pF is slower than 1.0 ns at every corner, so the return branch needs a buffer on the
+whose own pad edge into its 13 pF is slower than 1.0 ns at every corner, so the return branch needs a buffer on the
 board.
 
 Read capture
@@ -1031,3 +1088,8 @@ Changes after the freeze
      - sign-off of run chip-signoff-02: with the top's segments ahead of the engine, the paths from ``fin_data`` into
        each segment's first scan input (-5.95 ns) stood under the functional crossing bound, and the flow's rewiring of
        the engine's scan inputs kept equivalence from comparing the engine's inputs
+   * - ``clock_reset``: the two ``delay_cell`` instances after the ``mem_clk`` inverter are removed, and the inverter
+       drives the pad
+     - run mem-branch-01: with the memory bus loads of section Board loads (13 pF on ``mem_clk``, 4 pF on a data line
+       for hold), the addresses of run make-signoff-03's layout missed hold at the SRAM by up to 0.61 ns at the slow
+       corner (``mem_addr[15]``), while setup kept +2.76 ns or more
