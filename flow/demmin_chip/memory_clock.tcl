@@ -238,7 +238,7 @@ proc memory_clock_branch {block step_um pad_ns per_mm_ns} {
   set groups [linsert $kept end $inverter]
 
   # a path from the pad for each group: north between the south SRAMs, along the channel below the engine,
-# up beside the engine on the shorter side and along the channel below the north SRAMs
+  # up beside the engine on the shorter side and along the channel below the north SRAMs
   set pad_pin [[[$block findInst u_pad_core_clk] findITerm p2c] getBBox]
   set root_x [expr {([$pad_pin xMin] + [$pad_pin xMax]) / 2}]
   set root_y [expr {[$core yMin] + [ord::microns_to_dbu 20.0]}]
