@@ -57,12 +57,14 @@ proc drop_idle_clock_buffers {net} {
 drop_idle_clock_buffers $tree_net
 
 # Memory interface branch
-# Stages 200 um apart, as in the rest of the tree. A padding buffer beside the next one adds about 0.09 ns at
-# the slow corner and a 200 um stage about 0.125 ns, which sets the model that the timer then corrects.
+# Stages 400 um apart. A buf_16 stage costs about 0.10 ns at the slow corner beside the next buffer and
+# 0.14 ns at 400 um, since the wire's resistance adds little over that length, so a long branch is faster
+# with fewer stages. At 200 um the memory pad flops stood 2.62 ns from the pad, 0.70 ns after the mean of
+# the core_clk registers, against the 0.5 ns allowed for port registers (run mem-branch-02).
 source $::env(CHIP_FLOW)/memory_clock.tcl
-set memory_leaves [memory_clock_branch $block 200.0 0.09 0.175]
-memory_clock_balance $block $memory_leaves 0.09 1
-memory_clock_balance $block $memory_leaves 0.09 2
+set memory_leaves [memory_clock_branch $block 400.0 0.10 0.10]
+memory_clock_balance $block $memory_leaves 0.10 1
+memory_clock_balance $block $memory_leaves 0.10 2
 memory_clock_lag $block $memory_leaves 2
 memory_clock_hold $block
 
@@ -73,6 +75,8 @@ clock_trunk_flops $block 300.0
 test_clock_feeds $block {u_core/u_clock_reset/u_mem_fb_clk_mux/u_cell u_core/u_clock_reset/u_frame_clk_mux/u_cell
   u_core/u_clock_reset/u_ring_clk_mux/u_cell} 600.0
 
-global_connect
+# The memory branch's buffers are dont_touch, which global_connect alone skips
+source $::env(FLOW_LIB)/supply.tcl
+connect_supplies
 
 source $::env(FLOW_LIB)/post_cts.tcl

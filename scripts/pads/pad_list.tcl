@@ -437,7 +437,12 @@ proc drive_and_load {mode port direction cell} {
     if {$value eq ""} {
       error "$port: no load in $mode"
     }
-    set load "[number [expr {$value * [sta::unit_scale capacitance] * 1e12}]] pF"
+    set scale [expr {[sta::unit_scale capacitance] * 1e12}]
+    set load "[number [expr {$value * $scale}]] pF"
+    set lightest [sdc::get $mode $port load_min]
+    if {$lightest ne "" && $lightest != $value} {
+      append load " (hold [number [expr {$lightest * $scale}]] pF)"
+    }
   }
   if {$direction in {INPUT INOUT}} {
     set minimum [sdc::get $mode $port transition_min]

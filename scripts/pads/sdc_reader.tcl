@@ -183,7 +183,7 @@ proc sdc::timed {mode port} {
     return 0
   }
   foreach key [dict keys [dict get $records $mode $port]] {
-    if {$key ni {driver load transition_min transition_max}} {
+    if {$key ni {driver load load_min transition_min transition_max}} {
       return 1
     }
   }
@@ -308,8 +308,16 @@ proc sdc::set_output_delay {mode args} {
 proc sdc::set_load {mode args} {
   lassign [options set_load $args {} {pin_load wire_load min max subtract_pin_load}] options positional
   lassign $positional value objects
+  set keys {load load_min}
+  if {[dict exists $options min] && ![dict exists $options max]} {
+    set keys {load_min}
+  } elseif {[dict exists $options max] && ![dict exists $options min]} {
+    set keys {load}
+  }
   foreach port [objects port $objects] {
-    set_port $mode $port load $value
+    foreach key $keys {
+      set_port $mode $port $key $value
+    }
   }
 }
 
