@@ -785,15 +785,18 @@ without them. After it, the script groups them along the pad ring into leaves of
 to east, then the east edge from north to south, at most 240 um per leaf), with the inverter on a leaf of its own.
 Each leaf gets a path from a root buffer beside the pad, north between the south SRAMs, along the channel below the
 engine, up beside the engine on the shorter side and along the channel below the north SRAMs. Buffers
-(``sg13g2_buf_16``) stand every 200 um along these paths, and paths that run together share them. A leaf nearer the
-pad gets padding buffers beside its leaf buffer, first from a delay model (0.09 ns a buffer and 0.175 ns/mm of path at
-the slow corner) and then in two passes from the timer's arrival at each leaf. Last, the inverter's leaf gets two more
-buffers (section Data enables). The branch's buffers and nets are marked so that no later repair or clock step changes
-them.
+(``sg13g2_buf_16``) stand every 400 um along these paths, and paths that run together share them. A buf_16 stage costs
+about 0.10 ns at the slow corner beside the next buffer and 0.14 ns with 400 um of wire, whose resistance adds little
+over that length, so fewer and longer stages make a faster branch. A leaf nearer the pad gets padding buffers beside
+its leaf buffer, first from a delay model (0.10 ns a buffer and 0.10 ns/mm of path at the slow corner) and then in two
+passes from the timer's arrival at each leaf. Last, the inverter's leaf gets two more buffers (section Data enables).
+The branch's buffers and nets are marked so that no later repair or clock step changes them.
 
-On the clock tree database of run mem-branch-01 the branch has 101 buffers. Its 56 flops see their clock 2.86 to
-2.96 ns after the pad pin at the slow corner and 1.35 to 1.42 ns at the fast corner, and the inverter 3.05 and 1.47 ns.
-The farthest leaf, at the north-east corner, lies 2.9 mm along its path from the pad.
+The branch must not stand far from the rest of the tree. Sign-off holds every register on a port path within 0.5 ns of
+the mean clock arrival of all ``core_clk`` registers (1.92 ns at the slow corner in run mem-branch-02). With buffers
+every 200 um the branch took 2.52 to 2.62 ns to the pad flops, and it now takes about 0.4 ns less. On the clock tree
+database of run mem-branch-03 the 56 flops see their clock 2.46 to 2.54 ns after the pad pin at the slow corner and
+1.23 to 1.38 ns at the fast corner, and the inverter 2.71 and 1.45 ns (our own session, estimated wires).
 
 Board loads
 ~~~~~~~~~~~
@@ -836,7 +839,7 @@ by about 0.5 ns against a 9 pF data line at the slow corner and by 1.7 ns agains
 
 The pad flops, the dq enable flops and the inverter hang on a clock branch of their own (section Memory interface
 clock branch), so their clock arrivals differ by little. The table gives the timer's figures at the clock tree stage of
-run mem-branch-01 (estimated wires, the board's edges of section Board edges), with the 5% derates of the path in
+run mem-branch-03 (estimated wires, the board's edges of section Board edges), with the 5% derates of the path in
 which each figure limits the margin.
 
 .. list-table::
@@ -850,8 +853,8 @@ which each figure limits the margin.
      - 0.36 to 0.40, 0.93, 1.59 ns
      - 0.13 to 0.15, 0.44, 1.07 ns
    * - branch from the pad's output to the pad flops, to the inverter
-     - 2.27 to 2.56 ns, 2.65 ns
-     - 1.05 to 1.27 ns, 1.32 ns
+     - 1.86 to 2.15 ns, 2.14 to 2.32 ns
+     - 0.99 to 1.24 ns, 1.12 to 1.30 ns
    * - pad flop clock to output
      - 0.36 to 0.39 ns
      - 0.15 to 0.17 ns
@@ -862,8 +865,8 @@ which each figure limits the margin.
      - 0.08, 4.55 and 5.04 ns
      - 0.03, 1.96 and 2.17 ns
    * - setup and hold margin of the addresses and controls
-     - +1.55, +0.68 ns
-     - +1.44, +1.82 ns
+     - +0.56 (+1.55 without the one hold buffer that the flow's repair put on ``mem_addr[10]``), +0.57 ns
+     - +1.01, +1.71 ns
 
 Setup is comfortable at both corners. Hold is smallest at the slow corner, where the 13 pF clock pad (5.04 ns) stands
 2.1 ns behind a 4 pF data pad (2.97 ns) and the falling input delay adds 1.2 ns of distortion. The data lines of
@@ -891,12 +894,12 @@ cycle.
 The pad turns its driver on more slowly than it passes data, and turns it off in a time that does not depend on the
 load. At 9.3 pF on the pad pin ``sg13g2_IOPadInOut16mA`` turns on in 4.51 ns at slow and 1.95 ns at fast, and at
 4.2 pF it turns off in 1.98 and 0.78 ns (the timer's figures, as in the table of section External memory outputs). The
-enable's window is therefore narrower than the data's, by about 1.1 ns at the slow corner. Against the 13 pF clock, whose edge now comes later, the turn-off is the side at risk,
-and the delay cell (0.71 to 0.80 ns at slow, 0.30 to 0.35 ns at fast) moves it towards the middle. The branch then moves
-the ``mem_clk`` inverter two buffers later than the pad flops, about 0.2 ns at slow and 0.1 ns at fast, because with its
-leaf balanced the enables kept +0.10 ns of setup and +0.54 ns of hold at slow. At the clock tree stage of run
-mem-branch-01 every enable keeps at least +0.27 ns of setup and +0.35 ns of hold at slow, and +0.88 and +1.78 ns at
-fast, before any ECO.
+enable's window is therefore narrower than the data's, by about 1.1 ns at the slow corner. Against the 13 pF clock,
+whose edge now comes later, the turn-off is the side at risk, and the delay cell (0.71 to 0.80 ns at slow, 0.30 to
+0.35 ns at fast) moves it towards the middle. The branch then moves the ``mem_clk`` inverter two buffers later than the
+pad flops, about 0.2 ns at slow and 0.1 ns at fast, because with its leaf balanced the enables kept +0.10 ns of setup
+and +0.54 ns of hold at slow (run mem-branch-01). At the clock tree stage of run mem-branch-03 every enable keeps at
+least +0.40 ns of setup and +0.37 ns of hold at slow, and +0.96 and +1.71 ns at fast, before any ECO.
 
 Sign-off holds every enable to the output budget of ``mem_dq`` (``set_output_delay`` 3.5 ns and -1.0 ns against
 ``mem_clk``), so the margin on each side is read from its timing. Because the route to each pad differs, the ECO still
