@@ -41,8 +41,12 @@ Sign-off
            error run: the current of memory_clock_root, memory_clock_1, memory_clock_2 and 110 more cannot be counted,
            since their supply pins are on no supply net
 
-The electrical check passed, so with 9 pF the ``mem_dq`` pad pins now stay inside their tables. Slack, sdc, constrained,
-exceptions, equivalence, crossings, bench, gatesim, coverage, mutants, routing and antenna passed too.
+The verdict was SIGNOFF FAIL with 27 checks passed and grid, ir and clocks failed (the record check only wrote the
+figures, which were not kept). The electrical check passed, so with 9 pF the ``mem_dq`` pad pins now stay inside their
+tables. Slack (setup +0.370 ns, hold +0.032 ns), sdc, constrained, exceptions, equivalence, crossings, bench, gatesim,
+coverage, mutants, routing, antenna, DRC (2,676 s), LVS and levels passed too. The power figure rose from 108.6 to
+131.95 mW, because the top now counts the engine at the power of the engine's own workload run (36.4 mW, run
+engine-bench-01) instead of its share of the chip's workload (13.8 mW).
 
 Two faults of the branch showed. Its buffers are marked dont_touch before the flow ties supply pins, and
 ``global_connect`` skips dont_touch instances, so none of its 113 buffers had a supply. The flow now ties them with
