@@ -254,6 +254,40 @@ proc eco_enable_delays {block} {
   puts "eco enable delays: $added"
 }
 
+# Engine inputs
+# The top times the engine by its Liberty view, in which the engine's own clock tree is a fixed figure that the
+# 5% derates do not reach, so a path into the engine keeps about 0.07 ns less hold in flat timing than in the
+# view (in_data[2]: +0.055 ns in the view and -0.013 ns flat at the fast corner, run mem-branch-03). Each
+# engine input with less hold than the given margin in the view gets a delay cell in front of the engine's
+# pin. Their setup is not at risk, since every engine input keeps over 8 ns of it at the slow corner.
+proc eco_engine_input_holds {block margin} {
+  set engine [$block findInst u_core/u_engine]
+  set added 0
+  foreach iterm [$engine getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set name [[$iterm getMTerm] getName]
+    set pin [sta::find_pin u_core/u_engine/$name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco engine inputs: no pin u_core/u_engine/$name"
+    }
+    set hold [get_property $pin slack_min]
+    if {$hold >= $margin} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_engine_hold_$added -net_name eco_engine_hold_net_$added
+    puts [format "eco engine input %s: hold %.3f ns in the view, sg13g2_dlygate4sd1_1 added" $name $hold]
+    incr added
+  }
+  puts "eco engine input delays: $added"
+}
+
 # Session steps
 if {[info exists ::env(ECO_STEP)]} {
   set step $::env(ECO_STEP)
@@ -313,6 +347,9 @@ if {[info exists ::env(ECO_STEP)]} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     if {$corner eq "slow" && $mode eq "func"} {
       eco_enable_delays $block
+    }
+    if {$corner eq "fast" && $mode eq "func"} {
+      eco_engine_input_holds $block 0.12
     }
   }
   eco_report after
