@@ -275,8 +275,10 @@ shift zeros. A command loaded while the one before is still busy is dropped and 
 Power and IR drop
 -----------------
 
-The figures below are those of run make-signoff-03, with the activity of the testbench's throughput run at the typical
-corner.
+The figures below are those of run mem-branch-03 at the typical corner. The top's activity is that of the chip
+testbench's throughput run, and the engine counts with the activity of its own testbench's workload run, which
+compresses without a break. The engine's share of the chip's own throughput run was 13.8 mW (run engine-bench-01), so
+the total overstates the chip at the DS3 rate by about 23 mW.
 
 .. list-table::
    :header-rows: 1
@@ -286,26 +288,23 @@ corner.
      - Value
      - Run
    * - Total power
-     - 108.6 mW
-     - make-signoff-03
+     - 131.4 mW
+     - mem-branch-03
    * - of it in the pads
-     - 79.9 mW
-     - make-signoff-03
-   * - of it in the engine (from the engine's own run)
-     - 13.8 mW
-     - make-signoff-03
-   * - of it in the SRAMs
-     - 0.35 mW
-     - make-signoff-03
+     - 78.8 mW
+     - mem-branch-03
+   * - of it in the engine (from the engine's own workload run)
+     - 36.4 mW
+     - engine-bench-01
    * - of it in the top's clock trees
-     - 9.6 mW
-     - make-signoff-03
+     - 10.9 mW
+     - mem-branch-03
    * - Worst static IR drop of the top, VDD and VSS
-     - 1.81 mV and 1.79 mV (0.15%)
-     - make-signoff-03
+     - 4.07 mV and 3.98 mV (0.34%)
+     - mem-branch-03
    * - Worst static IR drop of the engine
-     - 0.07%
-     - make-signoff-03
+     - 0.10%
+     - engine-bench-01
 
 The budget is 3% per rail, which is 36 mV on the 1.2 V core supply, shared as 2% for the top and 1% for the engine.
 The pads take most of the power. No figure for the drop on the I/O supply was made.
@@ -320,7 +319,7 @@ reset anything.
 There are eight scan chains. Chain i enters at ``fin_data[i]`` and passes the pad's three delay cells, then a gate
 that ``test_mode`` holds at 0 in functional mode, then engine chain i, then the top's segment i, and leaves through
 the ``fout_data[i]`` multiplexer. The chains are 780, 779, 779, 779, 778, 778, 778 and 778 flops long for chains 0 to
-7, of which 467 or 466 are the engine's (make scan-shift-chip and scan-shift-engine on the layout of run make-signoff-03).
+7, of which 467 or 466 are the engine's (make scan-shift-chip and scan-shift-engine on the layout of run mem-branch-03).
 
 A test pattern is applied as follows:
 
@@ -338,7 +337,7 @@ changes it only while ``core_clk`` is low. The other pins keep the tester timing
 valid 2 to 10 ns after the edge, outputs timed against the 40 ns cycle), and the memory outputs still follow
 ``mem_clk``, which in test mode is the inverted scan clock.
 
-Sign-off times the shift and capture modes at the slow, typical and fast corners. In run make-signoff-03 setup is met by
-2.05 ns and hold by 0.029 ns in both, and our flat timing across both levels agrees. Each clock multiplexer takes the
+Sign-off times the shift and capture modes at the slow, typical and fast corners. In run mem-branch-03 setup is met by
+2.85 ns and hold by 0.030 ns in both, and our flat timing across both levels agrees. Each clock multiplexer takes the
 test clock from its own buffer chain off the ``core_clk`` pad, so the port registers of every domain stand within
-0.58 ns of their mean in shift mode.
+0.63 ns of their mean in shift mode.

@@ -206,3 +206,47 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean at both levels)
      - 62.3%
+   * - engine-bench-01
+     - lzs_engine
+     - sign-off on its own testbench, on the layout of make-signoff-03
+     - 192
+     - 17,779
+     - +0.209
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 65.2%
+   * - mem-branch-01
+     - demmin_chip
+     - clock tree stage, three trials of the memory clock branch (estimated wires)
+     - 192
+     - 11,158
+     - memory pins +0.27 at the last trial
+     -
+     - memory pins +0.35 at slow
+     -
+     -
+     -
+   * - mem-branch-02
+     - demmin_chip
+     - sign-off (FAIL: branch supply pins open, port registers 0.70 ns after the mean)
+     - 192
+     - 11,158
+     - +0.370
+     - 0
+     - +0.032
+     - 0
+     - 0 (DRC clean)
+     - 62.4%
+   * - mem-branch-03
+     - lzs_engine and demmin_chip
+     - sign-off PASS at both levels (the top from the clock tree stage on, commit 902ee07)
+     - 192
+     - 28,937 (engine 17,779, top 11,158)
+     - engine +0.209; top +0.504
+     - 0
+     - engine +0.047; top +0.030
+     - 0
+     - 0 (DRC clean at both levels)
+     - 62.4%

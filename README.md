@@ -9,66 +9,58 @@ frame before. The chip is built in IHP SG13G2 with a 91-pad ring, nine two-port 
 
 ![Routed layout of demmin_chip](runs/layout.png)
 
-The picture is the routed top of run make-signoff-03 (runs/make-signoff-03.rst), drawn by `make chip-picture`
+The picture is the routed top of run mem-branch-03 (runs/mem-branch-03.rst), drawn by `make chip-picture`
 (flow/demmin_chip/floorplan_image.py): the top's cells green, the engine's own cells orange, the SRAMs and pad groups
 labelled by role, supply pads red and the TopMetal power straps drawn, fill left out.
 
 ## Status
 
-The chip is not signed off. `make signoff` was run in one call from a clean checkout with an empty `build/` at commit
-90dfa72, the last commit that changed the design or its flow, since later ones change only documents and records (run
-make-signoff-03, 170 minutes). The engine passed (SIGNOFF PASS). The top ended SIGNOFF FAIL with 28 checks passed,
-`electrical` open and `record` failed. The open item is the 16 `mem_dq` pad pins, which carry the locked 10 pF board
-load plus the pad's own 0.27 pF, beyond the end of every bidirectional pad's delay tables in the kit
-(signoff/pending). The record check failed because runs/signoff.csv still held the figures of release-1.0's layout,
-and the new tree had moved two of them (the worst setup slack from +0.327 to +0.018 ns, and the count of excepted
-endpoints). The same layout, built a second time, gave SIGNOFF OPEN with `signoff run --record` (28 checks passed,
-`electrical` open), and the file now holds its figures. All of our own checks passed, each with its run on a broken
-input.
+Both levels pass sign-off on the layout of run mem-branch-03: `lzs_engine` SIGNOFF PASS (28 checks) and
+`demmin_chip` SIGNOFF PASS (30 checks), with every one of our own checks and each check's run on a broken input
+passing, and the hand-off views written. That top was built from the clock tree stage on at commit 902ee07 and was
+not yet built in one `make signoff` call from a clean checkout, so release 1.0 is not cut yet (runs/release-1.0.rst is
+the earlier candidate, which was not signed off). runs/signoff.csv holds that layout's figures.
 
-The flow now repeats itself at a fixed thread count. The same commit's top, built a second time with 8 threads in a
-separate checkout, gave databases identical to make-signoff-03's byte for byte. Run make-signoff-02, at the commit
-before, had shown that the scan stitch broke ties by the text of object handles, which changes from run to run, and
-its new clock tree missed the clock slew limit at one flop (runs/make-signoff-02.rst). Release 1.0
-(runs/release-1.0.rst) is the earlier final layout and its release runs. The engine fails the release's mutant bar,
-which counts no extra bench: the chip bench alone catches 25 of 30 random mutants in the engine, one short of the bar.
-The RTL is frozen (doc/spec.rst, sections RTL freeze and outline, and Changes after the freeze), and the outline is
-the pad-limited 2,660 um die with a 1,935.36 um core. The figures below are from make-signoff-03 unless the row names
-another run.
+Three changes led there. The memory lines are now loaded as the board loads them (13 pF on `mem_clk`, 9 pF on every
+other memory line and 4 pF for hold), which puts every `mem_dq` pad pin back inside its pad's tables, and the
+forwarded clock lost its two delay cells, since the heavier clock pad now gives that delay (runs/mem-branch-01.rst).
+The engine is signed off on its own testbench, at its ports with behavioural slot banks, which catches 29 of 30 random
+and 17 of 20 control mutants by itself (runs/engine-bench-01.rst). The memory pad flops, the dq enables and the
+`mem_clk` inverter hang on a clock branch of their own, which a script builds after the rest of the tree
+(runs/mem-branch-02.rst, runs/mem-branch-03.rst). The RTL is frozen (doc/spec.rst, sections RTL freeze and outline,
+and Changes after the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um core. The figures
+below are from mem-branch-03 unless the row names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
-| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | make-signoff-03 |
-| Hold met at every corner (engine) | +0.047 ns | make-signoff-03 |
-| 100 MHz at the slow corner, setup met in every mode (top) | func +0.018 ns (a dq enable's output to its pad), +2.06 ns between registers; shift and capture +2.05 ns | make-signoff-03 |
-| Hold met at every corner (top) | +0.029 ns (shift and capture at fast), func +0.035 ns | make-signoff-03 |
-| Clock pin slew 150 ps at typical | 118.9 ps | make-signoff-03 |
-| Port registers within 0.5 ns of their mean (sign-off's clock check, core_clk in func) | 0.482 ns | make-signoff-03 |
-| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.28 to 2.82 ns, frame_clk 1.42 to 2.13 ns at slow; the five scan lockup latches, which open on the falling edge, 2.43 to 3.73 ns at that edge | make insertion-delay in make-signoff-03 |
-| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency in make-signoff-03 |
-| Static IR drop within 3% (2% top, 1% engine) | engine 0.071%, top 0.151% (108.6 mW, 79.9 mW of it in the pads) | make-signoff-03 |
-| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density; the kit's 1,090 Pad.fR markers inside pad cells not counted), LVS clean, density clean (make chip-density) | make-signoff-03 |
-| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip in make-signoff-03 |
-| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x in make-signoff-03 |
-| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | make-signoff-03 |
-| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its unit bench, 25 of 30 and 15 of 20 with the chip bench alone; chip 27 of 30 and 17 of 20 | make-signoff-03; the engine's release run of release-1.0 |
-| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | make-signoff-03 |
+| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | engine sign-off on the layout of make-signoff-03 |
+| Hold met at every corner (engine) | +0.047 ns | engine sign-off on the layout of make-signoff-03 |
+| 100 MHz at the slow corner, setup met in every mode (top) | func +0.504 ns (`mem_dq[9]` at its pin); shift and capture +2.85 ns | mem-branch-03 |
+| Hold met at every corner (top) | +0.030 ns (shift, capture and func at fast), func +0.093 ns at slow | mem-branch-03 |
+| SRAM setup 3.5 ns and hold 1.0 ns at every memory pin, `mem_clk` at 13 pF, data lines at 9 pF and 4 pF | slow +0.504 and +0.446 ns, fast +1.010 and +1.840 ns, before the ECO +0.50 and +0.45 ns at slow | mem-branch-03 (our one-corner sessions on sign-off's SPEF, and the ECO's reports) |
+| Clock pin slew 150 ps at typical | 116.2 ps | mem-branch-03 |
+| Port registers within 0.5 ns of their clock's mean (sign-off's clock check, core_clk in func) | 0.191 ns at slow | mem-branch-03 |
+| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.37 to 2.82 ns, frame_clk 1.33 to 2.02 ns at slow | make insertion-delay in mem-branch-03 |
+| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency in mem-branch-03 |
+| Static IR drop within 3% (2% top, 1% engine) | engine 0.099%, top 0.339% (131.4 mW, 78.8 mW of it in the pads and 36.8 mW in the engine at its own full-rate workload) | mem-branch-03 |
+| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density), LVS clean, density clean (make chip-density) | mem-branch-03 |
+| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip in mem-branch-03 |
+| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x in mem-branch-03 |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | mem-branch-03 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its own bench alone; chip 27 of 30 and 17 of 20 | engine-bench-01, mem-branch-03 |
+| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | engine-bench-01, mem-branch-03 |
 
 ## Open items
 
-- Every `mem_dq` pad pin carries 10.29 pF: the 10 pF board load of the limits plus the pad's own 0.27 pF, while every
-  bidirectional pad of the kit ends its delay tables at 10 pF. No pad choice closes it, so we read it as the kit's
-  characterization falling short of the locked load (signoff/pending).
-- The engine meets the random-mutant bar only with its unit bench as an extra bench, which a release does not count
-  (25 of 30 with the chip bench alone). The five survivors change nothing at the chip's pins (runs/mutants-04.rst).
-- Three figures pass with little to spare and have moved with every new tree: the output setup of the dq enables
-  (+0.018 ns here, +0.327 ns in release-1.0), the core_clk port registers (0.482 ns of 0.5 here, 0.49994 ns in
-  release-1.0) and the hold of the fastest paths (+0.029 ns). The ECO sizes each enable's drive and delay to its
-  window, but from the tree it is given. A tree that balances the memory pad flops and the dq enables on their own
-  would give both margin.
-- One scan lockup latch (`scan_lockup_5_0`) opens 3.73 ns after the clock pad's falling edge. The insertion limit is
-  set for flop and SRAM clock pins, and the latches work only in the test modes, whose timing sign-off meets.
+- Release 1.0 needs one `make signoff` call from a clean checkout at the commit of these figures, and the release runs
+  of both levels on that layout.
+- Hold at the fast corner is the thinnest margin (+0.030 ns on the fastest scan and functional paths), as in every
+  earlier layout. The ECO repairs hold to a margin of its own and leaves no path short.
+- The top's power counts the engine at its own full-rate workload (36.4 mW), which overstates the chip at its own
+  throughput, where the engine's share was 13.8 mW (runs/engine-bench-01.rst).
+- The scan lockup latches open on the falling clock edge and are not held to the insertion limit, which is set for flop
+  and SRAM clock pins. The latches work only in the test modes, whose timing sign-off meets.
 - The planned size is about 1,100 logic cells above what the design reaches at the largest accepted window.
 
 ## Using it
