@@ -32,8 +32,24 @@ Verdicts
    SIGNOFF PASS demmin_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Every own check and every run of a check on a broken input passed (scan shift at both levels, four-state reset, slot
-latency, flat timing, insertion delay, TM2.bR, utilization, density), and the hand-off wrote its 23 files with their
-manifest. Routing ended with no violation, and the ECO added no cell to any dq enable.
+latency, insertion delay, TM2.bR, utilization, density) except flat timing, and the hand-off wrote its 23 files with
+their manifest. Routing ended with no violation, and the ECO added no cell to any dq enable.
+
+Flat timing, which reads both levels' netlists and sign-off's SPEF, missed hold by 0.013 ns at the fast corner in all
+three modes, on one path into the engine:
+
+.. code-block:: text
+
+   FAIL flat_timing func fast_1p32V_m40C setup wns 1.010 tns 0.000, hold wns -0.013 tns -0.013: 1 problems
+   Startpoint: u_core/u_in_buffer/u_stream/out_data[2]$_DFFE_PN0P_
+   Endpoint: u_core/u_engine/in_byte[2]$_DFF_P_
+
+The top's sign-off, which times the engine by its Liberty view, gave the same path +0.055 ns at its pin
+``u_core/u_engine/in_data[2]``. In the view the engine's clock tree (0.87 ns from its pin to ``in_byte[2]`` at fast) is
+a fixed figure, while the flat run derates it by 5% like any other path, and the difference is about 0.07 ns. The
+ECO now gives every engine input with less than 0.12 ns of hold in the view a delay cell in front of the engine's pin
+(flow/demmin_chip/eco.tcl). Every engine input keeps over 8 ns of setup at the slow corner. The next run repeats the
+ECO with that step.
 
 Before and after
 ----------------
