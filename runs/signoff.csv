@@ -1,18 +1,18 @@
 name,figure,value
 demmin_chip,bench_frame_cycles,3093
-demmin_chip,cell_area_um2,335181
+demmin_chip,cell_area_um2,335196
 demmin_chip,core_area_um2,3.74562e+06
 demmin_chip,die_area_um2,7.0756e+06
 demmin_chip,excepted_endpoints,6994
 demmin_chip,exceptions,24
-demmin_chip,hold_slack_ns,0.029544
+demmin_chip,hold_slack_ns,0.029541
 demmin_chip,max_delays_ns,10
 demmin_chip,period_ns,10
 demmin_chip,power_mw,131.433
-demmin_chip,setup_slack_ns,0.503529
+demmin_chip,setup_slack_ns,0.503542
 demmin_chip,synth_cells,12028
 demmin_chip,timed_endpoints,22216
-demmin_chip,wire_length_um,1.79644e+06
+demmin_chip,wire_length_um,1.7965e+06
 lzs_engine,bench_frame_cycles,256
 lzs_engine,bench_workload_from_ns,18890
 lzs_engine,bench_workload_to_ns,264900

@@ -250,3 +250,14 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean at both levels)
      - 62.4%
+   * - mem-branch-04
+     - lzs_engine and demmin_chip
+     - sign-off PASS at both levels and every own check (the top's ECO again, with the flow of commit b259b98)
+     - 192
+     - 28,937 (engine 17,779, top 11,158)
+     - engine +0.209; top +0.504
+     - 0
+     - engine +0.047; top +0.030
+     - 0
+     - 0 (DRC clean at both levels)
+     - 62.4%

@@ -9,17 +9,18 @@ frame before. The chip is built in IHP SG13G2 with a 91-pad ring, nine two-port 
 
 ![Routed layout of demmin_chip](runs/layout.png)
 
-The picture is the routed top of run mem-branch-03 (runs/mem-branch-03.rst), drawn by `make chip-picture`
+The picture is the routed top of run mem-branch-04 (runs/mem-branch-04.rst), drawn by `make chip-picture`
 (flow/demmin_chip/floorplan_image.py): the top's cells green, the engine's own cells orange, the SRAMs and pad groups
 labelled by role, supply pads red and the TopMetal power straps drawn, fill left out.
 
 ## Status
 
-Both levels pass sign-off on the layout of run mem-branch-03: `lzs_engine` SIGNOFF PASS (28 checks) and
-`demmin_chip` SIGNOFF PASS (30 checks), with every one of our own checks and each check's run on a broken input
-passing, and the hand-off views written. That top was built from the clock tree stage on at commit 902ee07 and was
-not yet built in one `make signoff` call from a clean checkout, so release 1.0 is not cut yet (runs/release-1.0.rst is
-the earlier candidate, which was not signed off). runs/signoff.csv holds that layout's figures.
+Both levels pass sign-off on the layout of run mem-branch-04: `lzs_engine` SIGNOFF PASS (28 checks, and its release
+run passes too) and `demmin_chip` SIGNOFF PASS (30 checks), with every one of our own checks and each check's run on a
+broken input passing, and the hand-off views written. That top was built with the flow of commit b259b98, from the
+clock tree stage on in two steps (runs mem-branch-03 and -04), and was not yet built in one `make signoff` call from a
+clean checkout, so release 1.0 is not cut yet (runs/release-1.0.rst is the earlier candidate, which was not signed
+off). runs/signoff.csv holds that layout's figures.
 
 Three changes led there. The memory lines are now loaded as the board loads them (13 pF on `mem_clk`, 9 pF on every
 other memory line and 4 pF for hold), which puts every `mem_dq` pad pin back inside its pad's tables, and the
@@ -27,29 +28,30 @@ forwarded clock lost its two delay cells, since the heavier clock pad now gives 
 The engine is signed off on its own testbench, at its ports with behavioural slot banks, which catches 29 of 30 random
 and 17 of 20 control mutants by itself (runs/engine-bench-01.rst). The memory pad flops, the dq enables and the
 `mem_clk` inverter hang on a clock branch of their own, which a script builds after the rest of the tree
-(runs/mem-branch-02.rst, runs/mem-branch-03.rst). The RTL is frozen (doc/spec.rst, sections RTL freeze and outline,
+(runs/mem-branch-02.rst to runs/mem-branch-04.rst). The ECO now also gives an engine input whose hold in the engine's
+Liberty view is under 0.12 ns a delay cell, since flat timing found one such input 0.013 ns short (run mem-branch-03). The RTL is frozen (doc/spec.rst, sections RTL freeze and outline,
 and Changes after the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um core. The figures
-below are from mem-branch-03 unless the row names another run.
+below are from mem-branch-04 unless the row names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
 | 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | engine sign-off on the layout of make-signoff-03 |
 | Hold met at every corner (engine) | +0.047 ns | engine sign-off on the layout of make-signoff-03 |
-| 100 MHz at the slow corner, setup met in every mode (top) | func +0.504 ns (`mem_dq[9]` at its pin); shift and capture +2.85 ns | mem-branch-03 |
-| Hold met at every corner (top) | +0.030 ns (shift, capture and func at fast), func +0.093 ns at slow | mem-branch-03 |
-| SRAM setup 3.5 ns and hold 1.0 ns at every memory pin, `mem_clk` at 13 pF, data lines at 9 pF and 4 pF | slow +0.504 and +0.446 ns, fast +1.010 and +1.840 ns, before the ECO +0.50 and +0.45 ns at slow | mem-branch-03 (our one-corner sessions on sign-off's SPEF, and the ECO's reports) |
-| Clock pin slew 150 ps at typical | 116.2 ps | mem-branch-03 |
-| Port registers within 0.5 ns of their clock's mean (sign-off's clock check, core_clk in func) | 0.191 ns at slow | mem-branch-03 |
-| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.37 to 2.82 ns, frame_clk 1.33 to 2.02 ns at slow | make insertion-delay in mem-branch-03 |
-| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency in mem-branch-03 |
-| Static IR drop within 3% (2% top, 1% engine) | engine 0.099%, top 0.339% (131.4 mW, 78.8 mW of it in the pads and 36.8 mW in the engine at its own full-rate workload) | mem-branch-03 |
-| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density), LVS clean, density clean (make chip-density) | mem-branch-03 |
-| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip in mem-branch-03 |
-| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x in mem-branch-03 |
-| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | mem-branch-03 |
-| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its own bench alone; chip 27 of 30 and 17 of 20 | engine-bench-01, mem-branch-03 |
-| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | engine-bench-01, mem-branch-03 |
+| 100 MHz at the slow corner, setup met in every mode (top) | func +0.504 ns (`mem_dq[9]` at its pin); shift and capture +2.85 ns | mem-branch-04 |
+| Hold met at every corner (top) | +0.030 ns (shift, capture and func at fast), func +0.093 ns at slow | mem-branch-04 |
+| SRAM setup 3.5 ns and hold 1.0 ns at every memory pin, `mem_clk` at 13 pF, data lines at 9 pF and 4 pF | slow +0.504 and +0.446 ns, fast +1.010 and +1.840 ns, before the ECO +0.50 and +0.45 ns at slow | mem-branch-04 (our one-corner sessions on sign-off's SPEF, and the ECO's reports) |
+| Clock pin slew 150 ps at typical | 116.2 ps | mem-branch-04 |
+| Port registers within 0.5 ns of their clock's mean (sign-off's clock check, core_clk in func) | 0.191 ns at slow | mem-branch-04 |
+| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.37 to 2.82 ns, frame_clk 1.33 to 2.02 ns at slow | make insertion-delay in mem-branch-04 |
+| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency in mem-branch-04 |
+| Static IR drop within 3% (2% top, 1% engine) | engine 0.099%, top 0.339% (131.4 mW, 78.8 mW of it in the pads and 36.8 mW in the engine at its own full-rate workload) | mem-branch-04 |
+| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density), LVS clean, density clean (make chip-density) | mem-branch-04 |
+| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip in mem-branch-04 |
+| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x in mem-branch-04 |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | mem-branch-04 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its own bench alone; chip 27 of 30 and 17 of 20 | engine-bench-01, mem-branch-04 |
+| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | engine-bench-01, mem-branch-04 |
 
 ## Open items
 
@@ -60,7 +62,8 @@ below are from mem-branch-03 unless the row names another run.
 - The top's power counts the engine at its own full-rate workload (36.4 mW), which overstates the chip at its own
   throughput, where the engine's share was 13.8 mW (runs/engine-bench-01.rst).
 - The scan lockup latches open on the falling clock edge and are not held to the insertion limit, which is set for flop
-  and SRAM clock pins. The latches work only in the test modes, whose timing sign-off meets.
+  and SRAM clock pins. They reach 3.14 ns at that edge here (3.73 ns in make-signoff-03), and they work only in the test
+  modes, whose timing sign-off meets.
 - The planned size is about 1,100 logic cells above what the design reaches at the largest accepted window.
 
 ## Using it
