@@ -45,6 +45,10 @@ Verdicts
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS demmin_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The release runs pass at both levels on this layout: ``signoff run signoff/demmin_chip.toml --release`` gave SIGNOFF
+PASS with 31 checks passed, record included (16 of 16 figures within 2% of runs/signoff.csv), and the engine's release
+run on its layout gave SIGNOFF PASS with 28 passed.
+
 Every own check and every run of a check on a broken input passed: scan shift at both levels, four-state reset, slot
 latency, flat timing, insertion delay, TM2.bR, utilization and density. The hand-off wrote its 23 files, and its
 manifest names the checkout as commit 902ee07 with a changed file, which is the ECO script of commit b259b98. The final
@@ -83,3 +87,12 @@ Figures
      - 0.339% and 0.332% of 1.2 V, against 2%
    * - logic cells
      - 28,937 (engine 17,779, top 11,158)
+
+Not run here
+------------
+
+This layout was not built in one ``make signoff`` call from a clean checkout. Synthesis to placement come from run
+mem-branch-02, the clock tree and routing from mem-branch-03, and the ECO and finish stages from this run, each with
+inputs equal to those of the flow at commit b259b98. The flow repeated itself byte for byte at 8 threads in runs
+make-signoff-02 and -03, but that is not shown for this flow. A run of ``make signoff`` at the commit of these figures
+is still needed before release 1.0 is cut.

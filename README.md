@@ -15,9 +15,9 @@ labelled by role, supply pads red and the TopMetal power straps drawn, fill left
 
 ## Status
 
-Both levels pass sign-off on the layout of run mem-branch-04: `lzs_engine` SIGNOFF PASS (28 checks, and its release
-run passes too) and `demmin_chip` SIGNOFF PASS (30 checks), with every one of our own checks and each check's run on a
-broken input passing, and the hand-off views written. That top was built with the flow of commit b259b98, from the
+Both levels pass sign-off on the layout of run mem-branch-04: `lzs_engine` SIGNOFF PASS (28 checks) and
+`demmin_chip` SIGNOFF PASS (30 checks), with every one of our own checks and each check's run on a broken input
+passing, and the hand-off views written. `signoff run --release` passes at both levels on that layout too. That top was built with the flow of commit b259b98, from the
 clock tree stage on in two steps (runs mem-branch-03 and -04), and was not yet built in one `make signoff` call from a
 clean checkout, so release 1.0 is not cut yet (runs/release-1.0.rst is the earlier candidate, which was not signed
 off). runs/signoff.csv holds that layout's figures.
@@ -55,8 +55,8 @@ below are from mem-branch-04 unless the row names another run.
 
 ## Open items
 
-- Release 1.0 needs one `make signoff` call from a clean checkout at the commit of these figures, and the release runs
-  of both levels on that layout.
+- Release 1.0 needs one `make signoff` call from a clean checkout at the commit of these figures, to show that the
+  flow rebuilds this layout in one go. The release runs already pass on it.
 - Hold at the fast corner is the thinnest margin (+0.030 ns on the fastest scan and functional paths), as in every
   earlier layout. The ECO repairs hold to a margin of its own and leaves no path short.
 - The top's power counts the engine at its own full-rate workload (36.4 mW), which overstates the chip at its own
@@ -80,7 +80,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the Python reference model's tests, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the engine's flow through placement with its floorplan and constraint checks and
 `signoff run --early`, the top's synthesis with `signoff run --early` on its netlist, and the short reset and crossing
-runs of the bench. On a clean clone with an empty HOME it took 18 minutes here (commit 814c20a).
+runs of the bench. On a clean clone with an empty HOME it took 18 minutes here (commit bc38956).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the top with seal ring and fill), runs the sign-off
 command on each level, our own checks and each check's run on a broken input, and writes the hand-off views (GDS, LEF,
