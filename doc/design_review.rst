@@ -185,8 +185,9 @@ its run has passed, and the table is updated as tests land.
        timed with the data lines at their lightest load (4 pF). The forwarded clock lost its two delay cells and the
        enables keep one each, derived in the specification, section Data enables, and every memory pad flop and the
        ``mem_clk`` inverter hang on one clock branch of their own.
-     - Sign-off output setup and hold at every memory pin at the slow and fast corners (met in run mem-branch-04:
-       +0.504 and +0.446 ns at slow, +1.010 and +1.840 ns at fast).
+     - Sign-off output setup and hold at every memory pin at the slow and fast corners (met in run make-signoff-04,
+       release 1.0; on the same database in run mem-branch-04 our one-corner sessions read +0.504 and +0.446 ns at
+       slow, +1.010 and +1.840 ns at fast).
    * - R23
      - minor
      - At 9 pF a ``mem_dq`` pad pin carries about 9.3 pF against the 10 pF end of its tables, 0.7 pF of room. A longer

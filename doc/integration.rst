@@ -275,7 +275,7 @@ shift zeros. A command loaded while the one before is still busy is dropped and 
 Power and IR drop
 -----------------
 
-The figures below are those of run mem-branch-04 at the typical corner. The top's activity is that of the chip
+The figures below are those of release 1.0 (run make-signoff-04) at the typical corner. The top's activity is that of the chip
 testbench's throughput run, and the engine counts with the activity of its own testbench's workload run, which
 compresses without a break. The engine's share of the chip's own throughput run was 13.8 mW (run engine-bench-01), so
 the total overstates the chip at the DS3 rate by about 23 mW.
@@ -289,22 +289,22 @@ the total overstates the chip at the DS3 rate by about 23 mW.
      - Run
    * - Total power
      - 131.4 mW
-     - mem-branch-04
+     - make-signoff-04
    * - of it in the pads
      - 78.8 mW
-     - mem-branch-04
+     - make-signoff-04
    * - of it in the engine (from the engine's own workload run)
      - 36.4 mW
-     - engine-bench-01
+     - make-signoff-04
    * - of it in the top's clock trees
      - 10.9 mW
-     - mem-branch-04
+     - make-signoff-04
    * - Worst static IR drop of the top, VDD and VSS
      - 4.07 mV and 3.98 mV (0.34%)
-     - mem-branch-04
+     - make-signoff-04
    * - Worst static IR drop of the engine
      - 0.10%
-     - engine-bench-01
+     - make-signoff-04
 
 The budget is 3% per rail, which is 36 mV on the 1.2 V core supply, shared as 2% for the top and 1% for the engine.
 The pads take most of the power. No figure for the drop on the I/O supply was made.
@@ -319,7 +319,7 @@ reset anything.
 There are eight scan chains. Chain i enters at ``fin_data[i]`` and passes the pad's three delay cells, then a gate
 that ``test_mode`` holds at 0 in functional mode, then engine chain i, then the top's segment i, and leaves through
 the ``fout_data[i]`` multiplexer. The chains are 780, 779, 779, 779, 778, 778, 778 and 778 flops long for chains 0 to
-7, of which 467 or 466 are the engine's (make scan-shift-chip and scan-shift-engine on the layout of run mem-branch-04).
+7, of which 467 or 466 are the engine's (make scan-shift-chip and scan-shift-engine in run make-signoff-04).
 
 A test pattern is applied as follows:
 
@@ -337,7 +337,7 @@ changes it only while ``core_clk`` is low. The other pins keep the tester timing
 valid 2 to 10 ns after the edge, outputs timed against the 40 ns cycle), and the memory outputs still follow
 ``mem_clk``, which in test mode is the inverted scan clock.
 
-Sign-off times the shift and capture modes at the slow, typical and fast corners. In run mem-branch-04 setup is met by
+Sign-off times the shift and capture modes at the slow, typical and fast corners. In run make-signoff-04 setup is met by
 2.85 ns and hold by 0.030 ns in both, and our flat timing across both levels agrees. Each clock multiplexer takes the
 test clock from its own buffer chain off the ``core_clk`` pad, so the port registers of every domain stand within
 0.63 ns of their mean in shift mode.

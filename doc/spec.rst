@@ -406,8 +406,9 @@ more than 50 um (the kit's TM2.bR), in the ring as well as the straps.
 Floorplan record
 ~~~~~~~~~~~~~~~~
 
-The figures here are those of the final layout (run mem-branch-04). The DEMMIN-LZS floorplan record, generated from the same
-databases by ``make floorplan-record``, lists every figure in full.
+The figures here are those of release 1.0 (run make-signoff-04, whose databases are those of run mem-branch-04).
+The DEMMIN-LZS floorplan record, generated from the same databases by ``make floorplan-record``, lists every figure
+in full.
 
 The die is 2,660 um square and pad-limited (section Die size). The core is 1,935.36 um square at (362.88, 362.88), from
 the outline computation (section RTL freeze and outline), and holds 925 rows of the 0.48 x 3.78 um site. Every macro
@@ -770,9 +771,9 @@ must reach the engine's pin within 1.7 ns of the pad. The tree builder puts the 
 it balances over all nine SRAMs and which reached the engine at 2.35 ns. The flow therefore gives the engine's pin a
 buf_16 of its own beside the core_clk pad after the tree is built (flow/demmin_chip/cts_post.tcl), which reached it at
 1.12 ns. On the routed chip our insertion delay script measured 1.37 to 2.82 ns for core_clk and 1.33 to 2.02 ns for
-frame_clk at the slow corner, engine flops included (run mem-branch-04). The scan lockup latches open on the falling
+frame_clk at the slow corner, engine flops included (run make-signoff-04). The scan lockup latches open on the falling
 edge, which the clock pad passes 0.56 ns later than the rising one with the board's 1.0 ns edge, and they reach 3.14 ns
-at that edge (``scan_lockup_7_1``, run mem-branch-04, and 3.73 ns in run make-signoff-03). They are listed by the script
+at that edge (``scan_lockup_7_1``, run make-signoff-04, and 3.73 ns in run make-signoff-03). They are listed by the script
 but not held to the limit, which is set for flop and SRAM clock pins. The latches work only in the test modes, whose
 timing sign-off meets.
 

@@ -96,3 +96,6 @@ mem-branch-02, the clock tree and routing from mem-branch-03, and the ECO and fi
 inputs equal to those of the flow at commit b259b98. The flow repeated itself byte for byte at 8 threads in runs
 make-signoff-02 and -03, but that is not shown for this flow. A run of ``make signoff`` at the commit of these figures
 is still needed before release 1.0 is cut.
+
+Run make-signoff-04 later rebuilt this layout in one ``make signoff`` call at commit 0e7184d, with the same databases
+byte for byte (runs/make-signoff-04.rst).

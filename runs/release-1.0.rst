@@ -1,8 +1,8 @@
 release-1.0: make signoff from a clean checkout, the final layout and the release runs
 =====================================================================================
 
-This record is of a release candidate that was not signed off, kept as it was written. Release 1.0 will be the
-layout of run mem-branch-04 once one ``make signoff`` call has rebuilt it (runs/mem-branch-04.rst).
+This record is of a release candidate that was not signed off, kept as it was written. Release 1.0 is the layout
+of run make-signoff-04 (runs/make-signoff-04.rst).
 
 Release 1.0 is not signed off. The engine passes its sign-off but fails the release's mutant bar, and the top fails
 on the ``mem_dq`` pad load, which stands on the pending list. This record gives the one ``make signoff`` call from a

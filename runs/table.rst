@@ -261,3 +261,14 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean at both levels)
      - 62.4%
+   * - make-signoff-04
+     - lzs_engine and demmin_chip
+     - release 1.0: make signoff in one call at commit 0e7184d, SIGNOFF PASS at both levels, every own check, release runs PASS
+     - 192
+     - 28,937 (engine 17,779, top 11,158)
+     - engine +0.209; top +0.504
+     - 0
+     - engine +0.047; top +0.030
+     - 0
+     - 0 (DRC clean at both levels)
+     - 62.4%

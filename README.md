@@ -9,18 +9,18 @@ frame before. The chip is built in IHP SG13G2 with a 91-pad ring, nine two-port 
 
 ![Routed layout of demmin_chip](runs/layout.png)
 
-The picture is the routed top of run mem-branch-04 (runs/mem-branch-04.rst), drawn by `make chip-picture`
-(flow/demmin_chip/floorplan_image.py): the top's cells green, the engine's own cells orange, the SRAMs and pad groups
-labelled by role, supply pads red and the TopMetal power straps drawn, fill left out.
+The picture is the routed top of release 1.0 (run make-signoff-04, runs/make-signoff-04.rst), drawn by `make
+chip-picture` (flow/demmin_chip/floorplan_image.py): the top's cells green, the engine's own cells orange, the SRAMs
+and pad groups labelled by role, supply pads red and the TopMetal power straps drawn, fill left out.
 
 ## Status
 
-Both levels pass sign-off on the layout of run mem-branch-04: `lzs_engine` SIGNOFF PASS (28 checks) and
-`demmin_chip` SIGNOFF PASS (30 checks), with every one of our own checks and each check's run on a broken input
-passing, and the hand-off views written. `signoff run --release` passes at both levels on that layout too. That top was built with the flow of commit b259b98, from the
-clock tree stage on in two steps (runs mem-branch-03 and -04), and was not yet built in one `make signoff` call from a
-clean checkout, so release 1.0 is not cut yet (runs/release-1.0.rst is the earlier candidate, which was not signed
-off). runs/signoff.csv holds that layout's figures.
+Release 1.0 is signed off. It is the layout that one `make signoff` call built from a clean checkout of commit
+0e7184d (run make-signoff-04, 162 minutes): `lzs_engine` SIGNOFF PASS (27 checks) and `demmin_chip` SIGNOFF PASS
+(30 checks, the recorded figures included), every one of our own checks and each check's run on a broken input
+passing, and the hand-off views written with their manifest. `signoff run --release` then passed at both levels on
+that build. The run rebuilt byte for byte the databases of run mem-branch-04, from which runs/signoff.csv was
+recorded. runs/release-1.0.rst is an earlier candidate, which was not signed off.
 
 Three changes led there. The memory lines are now loaded as the board loads them (13 pF on `mem_clk`, 9 pF on every
 other memory line and 4 pF for hold), which puts every `mem_dq` pad pin back inside its pad's tables, and the
@@ -29,40 +29,39 @@ The engine is signed off on its own testbench, at its ports with behavioural slo
 and 17 of 20 control mutants by itself (runs/engine-bench-01.rst). The memory pad flops, the dq enables and the
 `mem_clk` inverter hang on a clock branch of their own, which a script builds after the rest of the tree
 (runs/mem-branch-02.rst to runs/mem-branch-04.rst). The ECO now also gives an engine input whose hold in the engine's
-Liberty view is under 0.12 ns a delay cell, since flat timing found one such input 0.013 ns short (run mem-branch-03). The RTL is frozen (doc/spec.rst, sections RTL freeze and outline,
-and Changes after the freeze), and the outline is the pad-limited 2,660 um die with a 1,935.36 um core. The figures
-below are from mem-branch-04 unless the row names another run.
+Liberty view is under 0.12 ns a delay cell, since flat timing found one such input 0.013 ns short (run mem-branch-03).
+The RTL is frozen (doc/spec.rst, sections RTL freeze and outline, and Changes after the freeze), and the outline is the
+pad-limited 2,660 um die with a 1,935.36 um core. The figures below are from make-signoff-04 unless the row names
+another run. Rows that name mem-branch-04 hold figures of our one-corner sessions there, on the same database.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
-| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | engine sign-off on the layout of make-signoff-03 |
-| Hold met at every corner (engine) | +0.047 ns | engine sign-off on the layout of make-signoff-03 |
-| 100 MHz at the slow corner, setup met in every mode (top) | func +0.504 ns (`mem_dq[9]` at its pin); shift and capture +2.85 ns | mem-branch-04 |
-| Hold met at every corner (top) | +0.030 ns (shift, capture and func at fast), func +0.093 ns at slow | mem-branch-04 |
-| SRAM setup 3.5 ns and hold 1.0 ns at every memory pin, `mem_clk` at 13 pF, data lines at 9 pF and 4 pF | slow +0.504 and +0.446 ns, fast +1.010 and +1.840 ns, before the ECO +0.50 and +0.45 ns at slow | mem-branch-04 (our one-corner sessions on sign-off's SPEF, and the ECO's reports) |
-| Clock pin slew 150 ps at typical | 116.2 ps | mem-branch-04 |
-| Port registers within 0.5 ns of their clock's mean (sign-off's clock check, core_clk in func) | 0.191 ns at slow | mem-branch-04 |
-| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.37 to 2.82 ns, frame_clk 1.33 to 2.02 ns at slow | make insertion-delay in mem-branch-04 |
-| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency in mem-branch-04 |
-| Static IR drop within 3% (2% top, 1% engine) | engine 0.099%, top 0.339% (131.4 mW, 78.8 mW of it in the pads and 36.8 mW in the engine at its own full-rate workload) | mem-branch-04 |
-| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density), LVS clean, density clean (make chip-density) | mem-branch-04 |
-| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip in mem-branch-04 |
-| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x in mem-branch-04 |
-| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | mem-branch-04 |
-| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its own bench alone; chip 27 of 30 and 17 of 20 | engine-bench-01, mem-branch-04 |
-| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | engine-bench-01, mem-branch-04 |
+| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | make-signoff-04 (engine sign-off) |
+| Hold met at every corner (engine) | +0.047 ns | make-signoff-04 (engine sign-off) |
+| 100 MHz at the slow corner, setup met in every mode (top) | func +0.504 ns (`mem_dq[9]` at its pin); shift and capture +2.85 ns | make-signoff-04 |
+| Hold met at every corner (top) | +0.030 ns (shift, capture and func at fast), func +0.093 ns at slow | make-signoff-04 |
+| SRAM setup 3.5 ns and hold 1.0 ns at every memory pin, `mem_clk` at 13 pF, data lines at 9 pF and 4 pF | slow +0.504 and +0.446 ns, fast +1.010 and +1.840 ns, before the ECO +0.50 and +0.45 ns at slow | mem-branch-04, the same database (our one-corner sessions on sign-off's SPEF, and the ECO's reports) |
+| Clock pin slew 150 ps at typical | 116.2 ps | make-signoff-04 |
+| Port registers within 0.5 ns of their clock's mean (sign-off's clock check, core_clk in func) | 0.191 ns at slow | make-signoff-04 |
+| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.37 to 2.82 ns, frame_clk 1.33 to 2.02 ns at slow | make insertion-delay in make-signoff-04 |
+| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency in make-signoff-04 |
+| Static IR drop within 3% (2% top, 1% engine) | engine 0.099%, top 0.339% (131.4 mW, 78.8 mW of it in the pads and 36.8 mW in the engine at its own full-rate workload) | make-signoff-04 |
+| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density), LVS clean, density clean (make chip-density) | make-signoff-04 |
+| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip in make-signoff-04 |
+| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x in make-signoff-04 |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | make-signoff-04 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its own bench alone; chip 27 of 30 and 17 of 20 | make-signoff-04 |
+| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | make-signoff-04 |
 
 ## Open items
 
-- Release 1.0 needs one `make signoff` call from a clean checkout at the commit of these figures, to show that the
-  flow rebuilds this layout in one go. The release runs already pass on it.
 - Hold at the fast corner is the thinnest margin (+0.030 ns on the fastest scan and functional paths), as in every
   earlier layout. The ECO repairs hold to a margin of its own and leaves no path short.
 - The top's power counts the engine at its own full-rate workload (36.4 mW), which overstates the chip at its own
   throughput, where the engine's share was 13.8 mW (runs/engine-bench-01.rst).
 - The scan lockup latches open on the falling clock edge and are not held to the insertion limit, which is set for flop
-  and SRAM clock pins. They reach 3.14 ns at that edge here (3.73 ns in make-signoff-03), and they work only in the test
+  and SRAM clock pins. They reach 3.14 ns at that edge in release 1.0 (3.73 ns in make-signoff-03), and they work only in the test
   modes, whose timing sign-off meets.
 - The planned size is about 1,100 logic cells above what the design reaches at the largest accepted window.
 
@@ -80,16 +79,18 @@ The test command, which CI runs through `.ci/run`:
 It runs the Python reference model's tests, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the engine's flow through placement with its floorplan and constraint checks and
 `signoff run --early`, the top's synthesis with `signoff run --early` on its netlist, and the short reset and crossing
-runs of the bench. On a clean clone with an empty HOME it took 18 minutes here (commit bc38956).
+runs of the bench. On a clean clone with an empty HOME it took 17.5 minutes here (commit 0e7184d with the
+documents of the release 1.0 record).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the top with seal ring and fill), runs the sign-off
 command on each level, our own checks and each check's run on a broken input, and writes the hand-off views (GDS, LEF,
 Liberty per corner, netlist, sign-off's SPEF per corner and the SDC of each mode, with a manifest of checksums) to
 `build/handoff/`. The engine's sign-off runs beside the top's build, and our checks run three at a time. It prints one
-PASS or FAIL line for each step. Run make-signoff-03 took 170 minutes in one call from a clean checkout:
-the engine's flow 47 minutes (its sign-off then ran beside the top's build), the top's flow 62 minutes from synthesis
-to the sealed GDS (25 of them in detailed routing and 17 in the ECO), the top's sign-off 45 minutes, most of it DRC,
-and our checks with their runs on broken inputs and the hand-off views 16. Other targets:
+PASS or FAIL line for each step. Run make-signoff-04 (release 1.0) took 162 minutes in one call from a clean
+checkout at 8 threads: the engine's flow 43 minutes (its sign-off then ran beside the top's build), the top's flow 64
+minutes from synthesis to the sealed GDS (31 of them in detailed routing and 18 in the ECO), the top's sign-off 42
+minutes, most of it DRC and LVS, and our checks with their runs on broken inputs and the hand-off views 13. Other
+targets:
 
 | Target | What it does |
 |---|---|
