@@ -194,3 +194,86 @@ its run has passed, and the table is updated as tests land.
        trace on the board would leave the pad's characterization without anyone noticing.
      - The integration notes give the largest trace and SRAM pin capacitance per memory line.
      - DEMMIN-LZS integration notes, section Context memory (written).
+
+Review of ECO 1 (release 1.1)
+-----------------------------
+
+The change request for ECO 1 was reviewed by reading before it was planned (rows E1 to E5). The plan, the
+specification's section on ECO 1, was then read against the interface document by a reviewer who had no part in it,
+before the layout script was written. The reviewer worked through the counter at a frame's completion, each reset and a
+ring read, and checked the clock, scan and frozen figures against release 1.0's database and the patched RTL's netlist
+(rows V1 to V5). Each fix is in the plan, and each cover names the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A 102-byte frame (payload 100) whose LZS stream is 97 to 100 bytes leaves as 103 to 106 bytes, longer than its
+       102-byte copy, but comparing LZS bytes with payload bytes does not count it. A DLCI whose frames always grow
+       by up to 4 bytes reads 0.
+     - The count compares the output frame with its copy: LZS bytes + 6 against payload bytes + 2.
+     - ECO1_BENCH_E1
+   * - E2
+     - serious
+     - The bench skipped every counter from ``PASS_FRAMES`` up once a core-side reset was seen, so a counter wrongly
+       cleared by the core-side reset would pass every run, and equivalence would prove the netlist equal to it.
+     - The bench counts expanded frames from the pins and compares the register in every run, and test=core_reset
+       reads it before and after ``RESET_CORE``.
+     - ECO1_BENCH_E2
+   * - E3
+     - serious
+     - An incremental global route on a database read from disk left the new nets without guides in run eco-01, and
+       detailed routing left them open.
+     - The changed nets' wires are removed, global routing runs in full, and detailed routing keeps every other wire.
+     - ECO1_ROUTE_E3
+   * - E4
+     - serious
+     - The record check fails a configuration that has no rows in runs/signoff.csv, so a clean make signoff of
+       ``demmin_chip-eco1`` could not pass as first ordered.
+     - ECO 1 is signed off once with ``--record`` and its rows are committed before the clean run.
+     - ECO1_RECORD_E4
+   * - E5
+     - minor
+     - One clock gate with one leaf buffer drives at most 15 flops under the fanout limit of 8, and the 16 new reset
+       and scan enable pins load their nets the same way.
+     - The cells-added bound counts two leaf buffers, a joining buffer where needed, and the reset and scan enable
+       drivers.
+     - ECO1_FANOUT_E5
+   * - V1
+     - serious
+     - ``ev_out_bytes[2]`` has 4 loads in release 1.0, and the synthesized comparison adds 5, which makes 9 against
+       the fanout limit of 8. The plan added no buffer, and its bound of 152 cells left no room for one.
+     - A release net that the counter's loads take over the limit gets a buffer for them. The bound is 154 with V2.
+     - ECO1_FANOUT_V1
+   * - V2
+     - minor
+     - The select decodes ``address[4]`` = 0 and ``address[8]`` = 0, and both flops already drive 8 loads, so a gate
+       on their outputs makes 9.
+     - Those terms come, with the opposite value, from inverters that the two flops already drive. The select then
+       has 7 gates (three NOR, four AND).
+     - ECO1_FANOUT_V2
+   * - V3
+     - serious
+     - The plan says the goals bound the change, but the sign-off configuration had no goal, so cells added, moved,
+       removed and resized and nets rerouted were not checked, and whether filler cells count as removed was not shown.
+     - The configuration has a goal for each frozen figure, and a trial run showed how the filler cells are counted.
+     - ECO1_GOALS_V3
+   * - V4
+     - serious
+     - The plan named bench and model patches that did not exist yet, and no run compared the counter across
+       ``RESET_CORE`` or ``RESET_FRAME``, or at the bound (payload 100: LZS 95 and 96 do not count, 97 does).
+     - The bench patch compares the register with a count taken from the pins in every run, with frames on both
+       sides of the bound, and test=core_reset reads it around ``RESET_CORE``.
+     - ECO1_BENCH_V4
+   * - V5
+     - minor
+     - The plan named no ``--record`` run for the new configuration (as E4).
+     - As E4.
+     - ECO1_RECORD_E4

@@ -499,6 +499,15 @@ Registers for ``READ_REG``. The counters are 16 bits wide, wrap around, and are 
    * - 0x009
      - ``OUT_BYTES``
      - LZS bytes of compressed frames, header excluded
+   * - 0x00A
+     - ``EXPANDED_FRAMES``
+     - compressed frames whose output frame is longer than the frame would be as a copy, that is whose LZS bytes
+       (as in ``OUT_BYTES``) plus 6 header bytes exceed their payload bytes (as in ``IN_BYTES``) plus 2 address bytes;
+       release 1.1 and later, 0 in release 1.0
+
+Addresses from 0x00B up read 0. ``IN_BYTES``, ``OUT_BYTES`` and ``EXPANDED_FRAMES`` move together, once for each
+compressed frame, when the frame's output is complete in the output buffer. A frame that a core-side reset interrupts
+is counted once, when it is compressed again. A copied frame moves none of them.
 
 Resets
 ------
@@ -595,3 +604,6 @@ written in the same cycle is never used.
      - The memory copy may be half written; the DLCI's reset pending makes its next frame start empty.
    * - A frame-side reset and a core-side reset together
      - Each side behaves as for its own reset; no frame that was completed in the input buffer is lost.
+   * - A ``READ_REG`` of ``IN_BYTES``, ``OUT_BYTES`` or ``EXPANDED_FRAMES`` and a frame's completion
+     - The read returns the count before or after that frame; the order is free. The three counters move on the same
+       ``core_clk`` edge, but each read is a command of its own, so three reads can fall on either side of a frame.

@@ -1098,3 +1098,101 @@ Changes after the freeze
      - run mem-branch-01: with the memory bus loads of section Board loads (13 pF on ``mem_clk``, 4 pF on a data line
        for hold), the addresses of run make-signoff-03's layout missed hold at the SRAM by up to 0.61 ns at the slow
        corner (``mem_addr[15]``), while setup kept +2.76 ns or more
+
+ECO 1: the EXPANDED_FRAMES register (release 1.1)
+-------------------------------------------------
+
+Release 1.0 is the layout of run make-signoff-04, and its RTL and flow scripts are frozen. Release 1.1 is release 1.0
+with ECO 1, which adds one ring register. The router's software uses it to find the DLCIs whose traffic does not
+compress, so that it can disable them.
+
+What it counts
+~~~~~~~~~~~~~~
+
+``EXPANDED_FRAMES`` (``READ_REG`` 0x00A) counts the compressed frames whose output frame is longer than the frame would
+be as a copy. A compressed output frame is 6 header bytes and the LZS bytes, and its copy would be the 2 address bytes
+and the payload, so a frame counts when LZS bytes + 6 > payload bytes + 2, that is when LZS bytes + 4 > payload bytes.
+The LZS bytes are those that ``OUT_BYTES`` adds and the payload bytes those that ``IN_BYTES`` adds, and the count moves
+on the same commit event (``ev_comp_frame``), so the three registers always describe the same frames. For example, a
+102-byte input frame (100 payload bytes) whose LZS stream is 97 bytes leaves as 103 bytes and counts; with a 96-byte
+stream it leaves as 102 bytes, exactly its copy's length, and does not count. A copied frame raises only
+``PASS_FRAMES``. A frame that a core-side reset interrupts is committed once, when it is compressed again, and counted
+then. The register is 16 bits wide, wraps, and is cleared only by ``rst_n``, like the other counters.
+
+The RTL change
+~~~~~~~~~~~~~~
+
+The change is the patch eco/eco1/rtl.patch. A new module, ``expanded_counter`` (rtl/core/expanded_counter.v in the
+patched copy), holds the comparison, a clock gate and the 16-bit count, and ``ring_if`` instantiates it and returns it
+at address 0x00A. The count's clock gate opens on the commit event of a frame that expands, and while the reset is
+asserted, as the other counters' gates do. The testbench and reference model changes are eco/eco1/bench.patch and
+eco/eco1/model.patch. ``make eco1-source`` applies all three to a copy of rtl/, tb/ and model/ under build/eco1/src, and
+the frozen files stay as released.
+
+The layout change
+~~~~~~~~~~~~~~~~~
+
+ECO 1 is a stage of its own (eco/eco1/layout.tcl) on release 1.0's final database. It re-places no existing cell and
+leaves the clock tree as built. The patched RTL is synthesized with the top's settings (``make eco1-synth``), and the
+stage takes the counter's cells from that netlist, under their synthesized names, so that equivalence compares the
+registers by name. It then does the following, in this order.
+
+1. The filler cells are removed, and every existing cell is locked.
+2. The counter's gates, its clock gate and its 16 flops are added. The flops are the scan flop that the rest of the top
+   uses (``sg13g2_sdfrbpq_1``), so the count can be shifted. The counter's inputs are the context manager's event
+   flops, and a release net that its loads would take over the fanout limit of 8 gets a buffer for them. Only
+   ``ev_out_bytes[2]`` needs one: it has 4 loads, and the synthesized comparison adds 5.
+3. The read path is an AND-OR gate in front of each of the 16 ``read_data`` flops of ``ring_if``. The old path returns 0
+   for address 0x00A, so OR-ing in the count where ``ring_if`` decodes a ``READ_REG`` of 0x00A gives the new function
+   without changing any existing cell. The select is decoded from the ``opcode`` and ``address`` registers and the
+   state flop of the decode step (``state[3]`` in the one-hot code that synthesis gives the state machine). Two of
+   the address flops (bits 4 and 8, which must be 0) already drive 8 loads, so their terms are taken, with the opposite
+   value, from inverters that they already drive. Three NOR gates take the nine terms that must be 0, two AND gates
+   the first eight terms that must be 1, and the last AND gate is built twice, so that each drives 8 of the 16
+   AND-OR gates.
+4. The clock gate's clock pin joins the existing core_clk leaf net that feeds the byte counters' gate, which has 4 of
+   its 8 loads. Its gated clock drives two new leaf buffers with 8 flops each, since the kit's fanout limit is 8.
+5. The 17 new reset pins (16 flops and the gate's enable) get three buffers, and so do the 17 new scan enable pins (16
+   flops and the gate's test enable). Each group of three hangs on the nearest net of its tree, counted up from the
+   first ``IN_BYTES`` flop's own pin, that has room for three more loads under the fanout limit of 8.
+6. The 16 flops are stitched into the scan chain in front of the first ``IN_BYTES`` flop, in order of their bit.
+   That chain grows from 313 to 329 flops in the top's segment, 795 or 796 in all, against 778 to 780 for the others:
+   2.3% apart, inside the 10% allowed.
+7. The new cells start at the middle of the byte counters' flops and are legalized into free sites with every other
+   cell locked.
+8. Routing is by the method of the top's timing ECO stage (flow/demmin_chip/eco.tcl, run eco-01): the wires of every
+   net whose pins changed are removed, global routing runs in full with the route stage's layers and adjustments, and detailed
+   routing keeps the wires of every other net. An incremental global route on a database read from disk leaves new
+   nets without guides (run eco-01), so it is not used. Antennas are checked and repaired, the filler cells go back,
+   and the database is written for the finishing stage.
+
+The finishing stage, the GDS, the seal ring and the fill then run as for release 1.0 (``make eco1-finish``,
+``eco1-sealed-gds``).
+
+Frozen figures and their bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 is signed off with its own configuration, signoff/demmin_chip_eco1.toml (``name = "demmin_chip-eco1"``), which
+includes the top's locked limits. Its ``[frozen]`` table starts from release 1.0's final database and keeps the ports,
+pin shapes, pin order, outline and placement, so that no existing cell is moved or removed. Its goals bound the change
+to what it needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells added
+     - 154 at most
+     - the counter as synthesized from the patched RTL (16 flops and 105 gates), its clock gate (1), one buffer on
+       ``ev_out_bytes[2]``, the read path (16 AND-OR gates and 7 select gates), two leaf buffers for 16 flops under the
+       fanout limit of 8, no buffer where the gate joins the tree (its leaf net has room), and three drivers each for
+       the 17 reset and 17 scan enable pins
+   * - cells moved, removed, resized
+     - 0
+     - every existing cell is locked, and the filler cells, which are taken out and put back, are not counted
+   * - nets rerouted
+     - set from the trial run
+     - the changed nets, and the wires beside them that the detailed router moves

@@ -1,6 +1,7 @@
-# Full sign-off: both levels from a clean checkout to GDS, the sign-off command, our own checks and
-# the hand-off views. Every step runs even when an earlier one failed, and the target fails at the end
-# if any did, so one run lists all the open work.
+# Full sign-off: both levels of release 1.0 from a clean checkout to GDS, then ECO 1 on release 1.0's
+# database (release 1.1), the sign-off command on each, our own checks on each, and the hand-off views of
+# release 1.1. Every step runs even when an earlier one failed, and the target fails at the end if any
+# did, so one run lists all the open work.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 HANDOFF := $(BUILD)/handoff
@@ -23,7 +24,8 @@ signoff_step = if $(MAKE) --no-print-directory $(1); then echo "PASS $(1)" >> $(
 	else echo "FAIL $(1)" >> $(SIGNOFF_STATUS); fi
 
 # The engine's views come first, since the top is built on them. The engine's sign-off then runs beside
-# the top's build, and our own checks run three at a time.
+# the top's build, the top's sign-off beside ECO 1's build, and ECO 1's sign-off beside our checks of
+# release 1.0. Our own checks run three at a time.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@: > $(SIGNOFF_STATUS)
@@ -32,11 +34,18 @@ signoff:
 	{ $(call signoff_step,signoff-engine-run); } & \
 	{ $(call signoff_step,chip-build); } & \
 	wait; \
-	$(call signoff_step,signoff-chip); \
-	for group in "scan-shift-engine scan-shift-chip reset-x" "slot-latency flat-timing insertion-delay" \
+	{ $(call signoff_step,signoff-chip); } & \
+	{ $(call signoff_step,eco1-build); } & \
+	wait; \
+	{ $(call signoff_step,signoff-eco1); } & \
+	{ for group in "scan-shift-engine scan-shift-chip reset-x" "slot-latency flat-timing insertion-delay" \
 	  "tm2-spacing utilization chip-density" "$(OWN_CHECKS_FAIL)"; do \
+	  for step in $$group; do { $(call signoff_step,$$step); } & done; wait; done; } & \
+	wait; \
+	for group in "eco1-scan-shift-chip eco1-reset-x eco1-slot-latency" "eco1-flat-timing eco1-insertion-delay" \
+	  "eco1-tm2-spacing eco1-utilization eco1-chip-density" "$(ECO1_OWN_CHECKS_FAIL)"; do \
 	  for step in $$group; do { $(call signoff_step,$$step); } & done; wait; done; \
-	$(call signoff_step,handoff); \
+	$(call signoff_step,eco1-handoff); \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q '^FAIL' $(SIGNOFF_STATUS)
@@ -58,10 +67,13 @@ own-checks: $(OWN_CHECKS)
 
 own-checks-fails: $(OWN_CHECKS_FAIL)
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode
-CHIP_VIEW_RESULTS = $(BUILD)/demmin_chip/results/ihp-sg13g2/demmin_chip/base
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode.
+# The top's results and sign-off run are release 1.0's unless a caller names ECO 1's.
+CHIP_VIEW_RESULTS ?= $(BUILD)/demmin_chip/results/ihp-sg13g2/demmin_chip/base
+HANDOFF_CHIP_SIGNOFF ?= $(SIGNOFF_OUT)/demmin_chip
+HANDOFF_CHIP_BUILD ?= chip-finish chip-sealed-gds
 
-handoff: engine-views chip-finish chip-sealed-gds
+handoff: engine-views $(HANDOFF_CHIP_BUILD)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lzs_engine $(HANDOFF)/demmin_chip $(HANDOFF_LOGS)
 	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/lzs_engine/lzs_engine.gds
 	cp $(ENGINE_RESULTS)/lzs_engine.lef $(ENGINE_RESULTS)/lzs_engine_*.lib $(HANDOFF)/lzs_engine/
@@ -72,7 +84,7 @@ handoff: engine-views chip-finish chip-sealed-gds
 	cp $(ROOT)/constraints/demmin_chip.*.sdc $(HANDOFF)/demmin_chip/
 	@for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_OUT)/lzs_engine/parasitics/$$corner.spef $(HANDOFF)/lzs_engine/lzs_engine_$$corner.spef && \
-	  cp $(SIGNOFF_OUT)/demmin_chip/parasitics/$$corner.spef $(HANDOFF)/demmin_chip/demmin_chip_$$corner.spef || exit 1; done
+	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/demmin_chip/demmin_chip_$$corner.spef || exit 1; done
 	@for corner in fast typ slow; do \
 	  cd $(ROOT) && VIEW_CORNER=$$corner VIEW_RESULTS=$(CHIP_VIEW_RESULTS) VIEW_OUT=$(HANDOFF)/demmin_chip \
 	  ENGINE_VIEWS=$(ENGINE_RESULTS) PROJECT_ROOT=$(ROOT) \

@@ -7,17 +7,20 @@ CHIP_SYNTH_NETLIST = $(BUILD)/demmin_chip/results/ihp-sg13g2/demmin_chip/base/1_
 
 test: test-units test-signoff ci-flow test-chip-early
 
-test-units: model-test ctx-unit frame-unit engine-unit
+test-units: model-test eco1-model-test ctx-unit frame-unit engine-unit
 
-# Both levels side by side: the lock, the design description, the bench, its mutants and coverage
-test-signoff:
+# Both levels of release 1.0 and the top of release 1.1 (ECO 1's patched copy) side by side: the lock, the
+# design description, the bench, its mutants and coverage
+test-signoff: eco1-source
 	@mkdir -p $(SIGNOFF_CI)
 	@signoff run signoff/lzs_engine.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/lzs_engine \
 	  > $(SIGNOFF_CI)/lzs_engine.log 2>&1 & engine=$$!; \
 	signoff run signoff/demmin_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/demmin_chip \
 	  > $(SIGNOFF_CI)/demmin_chip.log 2>&1 & chip=$$!; \
-	status=0; wait $$engine || status=1; wait $$chip || status=1; \
-	cat $(SIGNOFF_CI)/lzs_engine.log $(SIGNOFF_CI)/demmin_chip.log; exit $$status
+	signoff run signoff/demmin_chip_eco1.toml --only lock,design,bench,mutants,coverage \
+	  --out $(SIGNOFF_CI)/demmin_chip-eco1 > $(SIGNOFF_CI)/demmin_chip-eco1.log 2>&1 & eco1=$$!; \
+	status=0; wait $$engine || status=1; wait $$chip || status=1; wait $$eco1 || status=1; \
+	cat $(SIGNOFF_CI)/lzs_engine.log $(SIGNOFF_CI)/demmin_chip.log $(SIGNOFF_CI)/demmin_chip-eco1.log; exit $$status
 
 # The top is judged early on its synthesized netlist
 test-chip-early: engine-views-placed
