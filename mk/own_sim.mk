@@ -28,9 +28,10 @@ SCAN_ENGINE = $(SCAN_SHIFT) --top lzs_engine --scan-in scan_in --scan-out scan_o
 
 # A chip chain is the engine chain of its index followed by the top segment, so both reports add up.
 SCAN_CHIP_NETLIST = $(CHIP_RESULTS)/6_final.v
+SCAN_CHIP_CHAINS ?= $(CHIP_REPORTS)/scan_chains.txt
 # Bond pads have no function and no model in the kit.
 SCAN_CHIP = $(SCAN_SHIFT) --top demmin_chip --scan-in fin_data --scan-out fout_data \
-	--chains $(CHIP_REPORTS)/scan_chains.txt --chains $(SCAN_ENGINE_CHAINS) \
+	--chains $(SCAN_CHIP_CHAINS) --chains $(SCAN_ENGINE_CHAINS) \
 	$(addprefix --model ,$(OWN_SIM_SRAM_MODELS) $(OWN_SIM_PAD_MODELS)) --empty-cell bondpad_70x70
 
 .PHONY: scan-shift-cells scan-shift-engine scan-shift-engine-fails scan-shift-chip scan-shift-chip-fails

@@ -138,3 +138,20 @@ reason = "constant bits of the head table word, driven by tie cells inside the e
 # working runs leave them out too.
 [decks]
 extra_rules = false
+
+# Frozen figures, bounded as the specification derives them (section ECO 1, Frozen figures and their bounds)
+[[goal]]
+figure = "cells_added"
+max = 154
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -390,6 +390,40 @@ foreach flop $flops {
 }
 connect $in_bytes_flop SCD $scan_source
 
+# Chain of the counter
+# Walked back from the first IN_BYTES flop to a first flop of the release's chain report, through
+# lockup latches and the hold buffers of the scan paths.
+set in [open $::env(ECO1_START_CHAINS)]
+set report [split [string trimright [read $in] \n] \n]
+close $in
+set firsts {}
+foreach line $report {
+  if {[regexp {^chain (\d+) length (\d+) first (\S+) } $line - index length first]} {
+    dict set firsts $first $index
+  }
+}
+set chain ""
+set inst $in_bytes_flop
+for {set step 0} {$step < 2000} {incr step} {
+  if {[dict exists $firsts [$inst getName]]} {
+    set chain [dict get $firsts [$inst getName]]
+    break
+  }
+  set input [$inst findITerm SCD]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm D]
+  }
+  if {$input eq "NULL"} {
+    set input [$inst findITerm A]
+  }
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [driver_of [$input getNet]] eq ""} break
+  set inst [[driver_of [$input getNet]] getInst]
+}
+if {$chain eq ""} {
+  error "eco1: the chain of $first_in_bytes was not found"
+}
+puts "eco1: chain $chain holds the counter's flops"
+
 # Placement
 # The new cells start at the middle of the byte counters' flops and are legalized into free sites. Every
 # release cell stays locked.
@@ -470,34 +504,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+puts "eco1: [expr {[llength [$block getInsts]] - $released_cells}] cells more than the release without fillers,\
+  [llength $added] added by the stage"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco1 stage: [expr {[clock seconds] - $stage_start}] s"
+
 # Scan chain report
-# The release's report with the length of the chain that now holds the counter's flops
-set chain ""
-set flop $in_bytes_flop
-set in [open $::env(ECO1_START_CHAINS)]
-set report [split [string trimright [read $in] \n] \n]
-close $in
-set firsts {}
-foreach line $report {
-  if {[regexp {^chain (\d+) length (\d+) first (\S+) } $line - index length first]} {
-    dict set firsts $first $index
-  }
-}
-for {set step 0} {$step < 1000 && $chain eq ""} {incr step} {
-  if {[dict exists $firsts [$flop getName]]} {
-    set chain [dict get $firsts [$flop getName]]
-    break
-  }
-  set source [driver_of [[$flop findITerm SCD] getNet]]
-  if {$source eq ""} break
-  set flop [$source getInst]
-  if {[[$flop getMaster] getName] eq "sg13g2_dllrq_1"} {
-    set flop [[driver_of [[$flop findITerm D] getNet]] getInst]
-  }
-}
-if {$chain eq ""} {
-  error "eco1: the chain of $first_in_bytes was not found"
-}
+# The release's report with the counter's flops in the chain's length and the flop count
 set out [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach line $report {
   if {[regexp "^chain $chain length (\\d+) (.*)$" $line - length rest]} {
@@ -508,9 +521,3 @@ foreach line $report {
   puts $out $line
 }
 close $out
-puts "eco1: chain $chain holds the counter's flops"
-
-puts "eco1: [expr {[llength [$block getInsts]] - $released_cells}] cells more than the release without fillers,\
-  [llength $added] added by the stage"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-puts "eco1 stage: [expr {[clock seconds] - $stage_start}] s"

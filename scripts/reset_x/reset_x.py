@@ -45,7 +45,8 @@ def run(command, log, timeout):
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--root", required=True, help="repository root, where design.json is")
+    parser.add_argument("--root", required=True, help="repository root, which the design's file paths start from")
+    parser.add_argument("--design", default="design.json", help="design description, from --root unless absolute")
     parser.add_argument("--kit", required=True, help="libs.ref folder of the PDK")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--name", default="reset_x")
@@ -70,14 +71,19 @@ def check(arguments):
         work = os.path.abspath(arguments.work)
         os.makedirs(work, exist_ok=True)
         try:
-            with open(os.path.join(arguments.root, "design.json")) as handle:
+            with open(os.path.join(arguments.root, arguments.design)) as handle:
                 design = json.load(handle)
-            sources = [os.path.join(arguments.root, path) for path in design["files"]]
+            files = design["files"]
+            sources = [os.path.join(arguments.root, path) for path in files]
         except (OSError, ValueError, KeyError) as error:
-            raise CannotRun(f"cannot read the file list of design.json: {error}")
+            raise CannotRun(f"cannot read the file list of {arguments.design}: {error}")
 
+        # A patched design may list its own copy of ring_if.v, which is the one to break.
         if arguments.no_ring_reset:
-            original = os.path.join(arguments.root, BROKEN_FILE)
+            listed = [path for path in files if path == BROKEN_FILE or path.endswith("/" + BROKEN_FILE)]
+            if len(listed) != 1:
+                raise CannotRun(f"{BROKEN_FILE} is listed {len(listed)} times in {arguments.design}")
+            original = os.path.join(arguments.root, listed[0])
             with open(original) as handle:
                 text, count = re.subn(BROKEN_LINE, "", handle.read(), flags=re.M)
             if count != 1:

@@ -61,7 +61,8 @@ def run(command, log, timeout, cwd=None):
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--root", required=True, help="repository root, where design.json is")
+    parser.add_argument("--root", required=True, help="repository root, which the design's file paths start from")
+    parser.add_argument("--design", default="design.json", help="design description, from --root unless absolute")
     parser.add_argument("--kit", required=True, help="libs.ref folder of the PDK")
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--name", default="slot_latency")
@@ -84,18 +85,22 @@ def measure(arguments):
         work = os.path.abspath(arguments.work)
         os.makedirs(work, exist_ok=True)
         try:
-            with open(os.path.join(root, "design.json")) as handle:
+            with open(os.path.join(root, arguments.design)) as handle:
                 design = json.load(handle)
-            sources = [os.path.join(root, path) for path in design["files"]]
+            files = design["files"]
+            sources = [os.path.join(root, path) for path in files]
             bench = [os.path.join(root, path) for path in design["bench"]["files"]]
             includes = [os.path.join(root, path) for path in design["bench"]["inc"]]
             top = design["bench"]["top"]
         except (OSError, ValueError, KeyError) as error:
-            raise CannotRun(f"cannot read the file lists of design.json: {error}")
+            raise CannotRun(f"cannot read the file lists of {arguments.design}: {error}")
 
         defines = ["-DFUNCTIONAL"]
         if arguments.extra_stage:
-            original = os.path.join(root, BANK_FILE)
+            listed = [path for path in files if path == BANK_FILE or path.endswith("/" + BANK_FILE)]
+            if len(listed) != 1:
+                raise CannotRun(f"{BANK_FILE} is listed {len(listed)} times in {arguments.design}")
+            original = os.path.join(root, listed[0])
             with open(original) as handle:
                 text = handle.read()
             pattern = r"^\s*assign hist_rd_data = hist_data_q;\s*\n\s*assign head_rd_data = head_data_q;\s*\n"
