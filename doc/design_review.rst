@@ -219,61 +219,68 @@ ring read, and checked the clock, scan and frozen figures against release 1.0's 
        102-byte copy, but comparing LZS bytes with payload bytes does not count it. A DLCI whose frames always grow
        by up to 4 bytes reads 0.
      - The count compares the output frame with its copy: LZS bytes + 6 against payload bytes + 2.
-     - ECO1_BENCH_E1
+     - Every run of the patched testbench compares the register with a count taken from the frames at the pins,
+       and sends nine frames from 4 bytes under to 4 bytes over their copy's length (sign-off bench and gatesim of run
+       eco1-03). With the comparison at greater or equal, all twelve runs failed.
    * - E2
      - serious
      - The bench skipped every counter from ``PASS_FRAMES`` up once a core-side reset was seen, so a counter wrongly
        cleared by the core-side reset would pass every run, and equivalence would prove the netlist equal to it.
      - The bench counts expanded frames from the pins and compares the register in every run, and test=core_reset
        reads it before and after ``RESET_CORE``.
-     - ECO1_BENCH_E2
+     - test=core_reset of the patched testbench, which failed, as did both random runs, on a copy whose counter
+       the core-side reset clears (sign-off bench of run eco1-03).
    * - E3
      - serious
      - An incremental global route on a database read from disk left the new nets without guides in run eco-01, and
        detailed routing left them open.
      - The changed nets' wires are removed, global routing runs in full, and detailed routing keeps every other wire.
-     - ECO1_ROUTE_E3
+     - Runs eco1-02 and eco1-03: every new net routed, no router violation, and sign-off's routing check passed.
    * - E4
      - serious
      - The record check fails a configuration that has no rows in runs/signoff.csv, so a clean make signoff of
        ``demmin_chip-eco1`` could not pass as first ordered.
      - ECO 1 is signed off once with ``--record`` and its rows are committed before the clean run.
-     - ECO1_RECORD_E4
+     - Run eco1-03, signed off with ``--record``, whose rows are in runs/signoff.csv. A make signoff from a clean
+       checkout with those rows has not been run yet.
    * - E5
      - minor
      - One clock gate with one leaf buffer drives at most 15 flops under the fanout limit of 8, and the 16 new reset
        and scan enable pins load their nets the same way.
      - The cells-added bound counts two leaf buffers, a joining buffer where needed, and the reset and scan enable
        drivers.
-     - ECO1_FANOUT_E5
+     - The stage's own fanout check on every pin it adds, and sign-off's electrical check (runs eco1-02 and
+       eco1-03).
    * - V1
      - serious
      - ``ev_out_bytes[2]`` has 4 loads in release 1.0, and the synthesized comparison adds 5, which makes 9 against
        the fanout limit of 8. The plan added no buffer, and its bound of 152 cells left no room for one.
      - A release net that the counter's loads take over the limit gets a buffer for them. The bound is 154 with V2.
-     - ECO1_FANOUT_V1
+     - The stage's fanout check, which stopped the first trial on this net (run eco1-01), and sign-off's
+       electrical check (runs eco1-02 and eco1-03).
    * - V2
      - minor
      - The select decodes ``address[4]`` = 0 and ``address[8]`` = 0, and both flops already drive 8 loads, so a gate
        on their outputs makes 9.
      - Those terms come, with the opposite value, from inverters that the two flops already drive. The select then
        has 7 gates (three NOR, four AND).
-     - ECO1_FANOUT_V2
+     - As V1 (the second trial of run eco1-01 stopped on ``address[4]``).
    * - V3
      - serious
      - The plan says the goals bound the change, but the sign-off configuration had no goal, so cells added, moved,
        removed and resized and nets rerouted were not checked, and whether filler cells count as removed was not shown.
      - The configuration has a goal for each frozen figure, and a trial run showed how the filler cells are counted.
-     - ECO1_GOALS_V3
+     - Goals and frozen checks of runs eco1-02 and eco1-03 (154 cells added, none moved, removed or resized).
    * - V4
      - serious
      - The plan named bench and model patches that did not exist yet, and no run compared the counter across
        ``RESET_CORE`` or ``RESET_FRAME``, or at the bound (payload 100: LZS 95 and 96 do not count, 97 does).
      - The bench patch compares the register with a count taken from the pins in every run, with frames on both
        sides of the bound, and test=core_reset reads it around ``RESET_CORE``.
-     - ECO1_BENCH_V4
+     - As E1 and E2.
    * - V5
      - minor
      - The plan named no ``--record`` run for the new configuration (as E4).
      - As E4.
-     - ECO1_RECORD_E4
+     - Run eco1-03, signed off with ``--record``, whose rows are in runs/signoff.csv. A make signoff from a clean
+       checkout with those rows has not been run yet.

@@ -1145,11 +1145,13 @@ registers by name. It then does the following, in this order.
 3. The read path is an AND-OR gate in front of each of the 16 ``read_data`` flops of ``ring_if``. The old path returns 0
    for address 0x00A, so OR-ing in the count where ``ring_if`` decodes a ``READ_REG`` of 0x00A gives the new function
    without changing any existing cell. The select is decoded from the ``opcode`` and ``address`` registers and the
-   state flop of the decode step (``state[3]`` in the one-hot code that synthesis gives the state machine). Two of
-   the address flops (bits 4 and 8, which must be 0) already drive 8 loads, so their terms are taken, with the opposite
-   value, from inverters that they already drive. Three NOR gates take the nine terms that must be 0, two AND gates
-   the first eight terms that must be 1, and the last AND gate is built twice, so that each drives 8 of the 16
-   AND-OR gates.
+   state flops of the decode step and the DLCI step (``state[3]`` and ``state[2]`` in the one-hot code that
+   synthesis gives the state machine). The two are never set together, but equivalence compares next states in
+   every code of the state flops, and in the patched RTL's netlist the DLCI step takes precedence when both are set,
+   so the select needs ``state[2]`` at 0 as well (run eco1-02). Two of the address flops (bits 4 and 8, which must
+   be 0) already drive 8 loads, so their terms are taken, with the opposite value, from inverters that they already
+   drive. Three NOR gates take the ten terms that must be 0, two AND gates the first eight terms that must be 1, and
+   the last AND gate is built twice, so that each drives 8 of the 16 AND-OR gates.
 4. The clock gate's clock pin joins the existing core_clk leaf net that feeds the byte counters' gate, which has 4 of
    its 8 loads. Its gated clock drives two new leaf buffers with 8 flops each, since the kit's fanout limit is 8.
 5. The 17 new reset pins (16 flops and the gate's enable) get three buffers, and so do the 17 new scan enable pins (16
@@ -1192,7 +1194,9 @@ to what it needs:
        the 17 reset and 17 scan enable pins
    * - cells moved, removed, resized
      - 0
-     - every existing cell is locked, and the filler cells, which are taken out and put back, are not counted
+     - every existing cell is locked, and the filler cells, which are taken out and put back, are not counted (run
+       eco1-02 read 0 for each)
    * - nets rerouted
-     - set from the trial run
-     - the changed nets, and the wires beside them that the detailed router moves
+     - 520 at most
+     - 430 in the trial run eco1-02, the changed nets and the nets beside them whose wires the detailed router moved,
+       with 20% for the router's choice of neighbours

@@ -25,7 +25,8 @@ signoff_step = if $(MAKE) --no-print-directory $(1); then echo "PASS $(1)" >> $(
 
 # The engine's views come first, since the top is built on them. The engine's sign-off then runs beside
 # the top's build, the top's sign-off beside ECO 1's build, and ECO 1's sign-off beside our checks of
-# release 1.0. Our own checks run three at a time.
+# release 1.0 and the density deck on ECO 1's unfilled GDS, which takes about as long. Our own checks run
+# three at a time.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@: > $(SIGNOFF_STATUS)
@@ -38,12 +39,14 @@ signoff:
 	{ $(call signoff_step,eco1-build); } & \
 	wait; \
 	{ $(call signoff_step,signoff-eco1); } & \
+	{ $(call signoff_step,eco1-chip-density-fails); } & \
 	{ for group in "scan-shift-engine scan-shift-chip reset-x" "slot-latency flat-timing insertion-delay" \
 	  "tm2-spacing utilization chip-density" "$(OWN_CHECKS_FAIL)"; do \
 	  for step in $$group; do { $(call signoff_step,$$step); } & done; wait; done; } & \
 	wait; \
 	for group in "eco1-scan-shift-chip eco1-reset-x eco1-slot-latency" "eco1-flat-timing eco1-insertion-delay" \
-	  "eco1-tm2-spacing eco1-utilization eco1-chip-density" "$(ECO1_OWN_CHECKS_FAIL)"; do \
+	  "eco1-tm2-spacing eco1-utilization eco1-chip-density" \
+	  "$(filter-out eco1-chip-density-fails,$(ECO1_OWN_CHECKS_FAIL))"; do \
 	  for step in $$group; do { $(call signoff_step,$$step); } & done; wait; done; \
 	$(call signoff_step,eco1-handoff); \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_STATUS)

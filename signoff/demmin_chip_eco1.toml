@@ -155,3 +155,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The trial run eco1-02 rerouted 430 nets, the changed ones and those beside them that the detailed router
+# moved; 20% is left for the router's choice of neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max = 520

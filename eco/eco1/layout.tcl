@@ -229,10 +229,12 @@ set flops [lsort -command {apply {{a b} {
 # Read path
 # The release returns 0 for address 0x00A, so an AND-OR gate in front of each read_data flop adds the
 # count where the decode step meets a READ_REG of 0x00A. state[3] is that step's flop in the one-hot
-# code of the state machine; equivalence with the patched RTL's netlist proves the choice. Each term is a
-# register output that must be 1 or 0. A register whose net is at the fanout limit lends the output of
-# an inverter that it already drives, with the opposite value.
-set terms [list [pin_net $block "$ring/state\\\[3\\\]\$_DFF_PN0_" Q] 1]
+# code of the state machine, and state[2] the DLCI step's. The two are never set together, but
+# equivalence compares next states in every code, and the patched RTL's netlist gives the DLCI step
+# precedence there (run eco1-02), so the select also needs state[2] at 0. Each term is a register output
+# that must be 1 or 0. A register whose net is at the fanout limit lends the output of an inverter that
+# it already drives, with the opposite value.
+set terms [list [pin_net $block "$ring/state\\\[3\\\]\$_DFF_PN0_" Q] 1 [pin_net $block "$ring/state\\\[2\\\]\$_DFF_PN0_" Q] 0]
 foreach {bit value} {0 1 1 0 2 0 3 0} {
   lappend terms [pin_net $block "$ring/opcode\\\[$bit\\\]\$_DFFE_PN0P_" Q] $value
 }
@@ -504,8 +506,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-puts "eco1: [expr {[llength [$block getInsts]] - $released_cells}] cells more than the release without fillers,\
-  [llength $added] added by the stage"
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fillers
+  }
+}
+puts "eco1: [expr {[llength [$block getInsts]] - $fillers - $released_cells}] cells more than the release, $fillers filler cells"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "eco1 stage: [expr {[clock seconds] - $stage_start}] s"
 

@@ -76,19 +76,22 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the Python reference model's tests, the unit benches, `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the engine's flow through placement with its floorplan and constraint checks and
+It runs the Python reference model's tests (also on the patched copy of release 1.1), the unit benches,
+`signoff run --only lock,design,bench,mutants,coverage` at both levels of release 1.0 and on the top of release 1.1
+(`demmin_chip-eco1`, the patched copy of ECO 1), the engine's flow through placement with its floorplan and constraint checks and
 `signoff run --early`, the top's synthesis with `signoff run --early` on its netlist, and the short reset and crossing
 runs of the bench. On a clean clone with an empty HOME it took 17.5 minutes here (commit 0e7184d with the
 documents of the release 1.0 record).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the top with seal ring and fill), runs the sign-off
-command on each level, our own checks and each check's run on a broken input, and writes the hand-off views (GDS, LEF,
-Liberty per corner, netlist, sign-off's SPEF per corner and the SDC of each mode, with a manifest of checksums) to
-`build/handoff/`. The engine's sign-off runs beside the top's build, and our checks run three at a time. It prints one
-PASS or FAIL line for each step. Run make-signoff-04 (release 1.0) took 162 minutes in one call from a clean
-checkout at 8 threads: the engine's flow 43 minutes (its sign-off then ran beside the top's build), the top's flow 64
-minutes from synthesis to the sealed GDS (31 of them in detailed routing and 18 in the ECO), the top's sign-off 42
+`make signoff` rebuilds both levels of release 1.0 from a clean checkout to GDS (the top with seal ring and fill),
+then ECO 1 on release 1.0's final database, runs the sign-off command on the engine, on release 1.0's top and on ECO
+1, our own checks on both tops with each check's run on a broken input, and writes the hand-off views of release 1.1
+(GDS, LEF, Liberty per corner, netlist, sign-off's SPEF per corner and the SDC of each mode, with a manifest of
+checksums) to `build/handoff/`. The engine's sign-off runs beside the top's build, the top's sign-off beside ECO 1's
+build, and ECO 1's sign-off beside our checks of release 1.0. It prints one PASS or FAIL line for each step. Run
+make-signoff-04 (release 1.0 alone) took 162 minutes in one call from a clean checkout at 8 threads: the engine's flow
+43 minutes (its sign-off then ran beside the top's build), the top's flow 64 minutes from synthesis to the sealed GDS
+(31 of them in detailed routing and 18 in the ECO), the top's sign-off 42
 minutes, most of it DRC and LVS, and our checks with their runs on broken inputs and the hand-off views 13. Other
 targets:
 
@@ -101,6 +104,9 @@ targets:
 | `make handoff` | the hand-off views under build/handoff/: sealed GDS, LEF and Liberty per corner of both levels, netlists, SPEF per corner, the SDC of each mode, and MANIFEST.txt with each file's checksum and the run that made it |
 | `make model` | the two Murphi models of the context protocol (several minutes) |
 | `make engine-finish`, `make chip-finish` | each level through GDS; each stage reruns only when its inputs' content changes |
+| `make eco1-source`, `eco1-synth` | the patched copy of release 1.1 under build/eco1/src, and its synthesis |
+| `make eco1-layout`, `eco1-build` | ECO 1 on release 1.0's final database, then finishing, GDS, seal ring and fill |
+| `make signoff-eco1`, `eco1-own-checks`, `eco1-own-checks-fails`, `eco1-handoff` | sign-off, our checks and the hand-off views of release 1.1 |
 | `make outline` | the outline computation of the RTL freeze |
 | `make scan-shift-engine`, `scan-shift-chip`, `reset-x`, `slot-latency` | our simulation checks |
 | `make flat-timing`, `insertion-delay`, `tm2-spacing`, `utilization`, `chip-density` | our layout and timing checks |
