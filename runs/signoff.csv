@@ -13,6 +13,20 @@ demmin_chip,setup_slack_ns,0.503542
 demmin_chip,synth_cells,12028
 demmin_chip,timed_endpoints,22216
 demmin_chip,wire_length_um,1.7965e+06
+demmin_chip-eco1,bench_frame_cycles,3093
+demmin_chip-eco1,cell_area_um2,337660
+demmin_chip-eco1,core_area_um2,3.74562e+06
+demmin_chip-eco1,die_area_um2,7.0756e+06
+demmin_chip-eco1,excepted_endpoints,7062
+demmin_chip-eco1,exceptions,24
+demmin_chip-eco1,hold_slack_ns,0.029542
+demmin_chip-eco1,max_delays_ns,10
+demmin_chip-eco1,period_ns,10
+demmin_chip-eco1,power_mw,124.779
+demmin_chip-eco1,setup_slack_ns,0.503837
+demmin_chip-eco1,synth_cells,12167
+demmin_chip-eco1,timed_endpoints,22363
+demmin_chip-eco1,wire_length_um,1.82631e+06
 lzs_engine,bench_frame_cycles,256
 lzs_engine,bench_workload_from_ns,18890
 lzs_engine,bench_workload_to_ns,264900

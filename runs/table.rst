@@ -272,3 +272,25 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean at both levels)
      - 62.4%
+   * - eco1-01
+     - demmin_chip (ECO 1)
+     - three trials of the ECO 1 stage on release 1.0's database: two stopped at the fanout check, the third routed (938 to 0 violations) and stopped before writing
+     - 192
+     - 11,298 (top only, patched RTL)
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - eco1-02
+     - demmin_chip (ECO 1)
+     - ECO 1 with sign-off: 30 checks passed, equiv failed on read_data (codes of the state flops that the design never takes)
+     - 192
+     - 11,298 (top only, patched RTL)
+     - +0.504
+     - 0
+     - +0.030
+     - 0
+     - 0 (DRC clean)
+     - 62.4%

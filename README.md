@@ -15,24 +15,23 @@ and pad groups labelled by role, supply pads red and the TopMetal power straps d
 
 ## Status
 
-Release 1.0 is signed off. It is the layout that one `make signoff` call built from a clean checkout of commit
-0e7184d (run make-signoff-04, 162 minutes): `lzs_engine` SIGNOFF PASS (27 checks) and `demmin_chip` SIGNOFF PASS
-(30 checks, the recorded figures included), every one of our own checks and each check's run on a broken input
-passing, and the hand-off views written with their manifest. `signoff run --release` then passed at both levels on
-that build. The run rebuilt byte for byte the databases of run mem-branch-04, from which runs/signoff.csv was
-recorded. runs/release-1.0.rst is an earlier candidate, which was not signed off.
+There are two releases. Release 1.0 is the layout that one `make signoff` call built from a clean checkout of commit
+0e7184d (run make-signoff-04, recorded at commit 63b1458): `lzs_engine` SIGNOFF PASS (27 checks) and `demmin_chip`
+SIGNOFF PASS (30 checks), every one of our own checks and each check's run on a broken input passing, and
+`signoff run --release` passing at both levels on that build. Its RTL, flow scripts and databases are frozen, and
+`make` still builds them byte for byte.
 
-Three changes led there. The memory lines are now loaded as the board loads them (13 pF on `mem_clk`, 9 pF on every
-other memory line and 4 pF for hold), which puts every `mem_dq` pad pin back inside its pad's tables, and the
-forwarded clock lost its two delay cells, since the heavier clock pad now gives that delay (runs/mem-branch-01.rst).
-The engine is signed off on its own testbench, at its ports with behavioural slot banks, which catches 29 of 30 random
-and 17 of 20 control mutants by itself (runs/engine-bench-01.rst). The memory pad flops, the dq enables and the
-`mem_clk` inverter hang on a clock branch of their own, which a script builds after the rest of the tree
-(runs/mem-branch-02.rst to runs/mem-branch-04.rst). The ECO now also gives an engine input whose hold in the engine's
-Liberty view is under 0.12 ns a delay cell, since flat timing found one such input 0.013 ns short (run mem-branch-03).
-The RTL is frozen (doc/spec.rst, sections RTL freeze and outline, and Changes after the freeze), and the outline is the
-pad-limited 2,660 um die with a 1,935.36 um core. The figures below are from make-signoff-04 unless the row names
-another run. Rows that name mem-branch-04 hold figures of our one-corner sessions there, on the same database.
+Release 1.1 is release 1.0 plus ECO 1, which adds the ring register `EXPANDED_FRAMES` (`READ_REG` 0x00A, the
+compressed frames that leave longer than they would as a copy). The RTL, testbench and reference model changes are
+patches in eco/eco1 that make applies to a copy, and the layout change is a scripted stage on release 1.0's final
+database (doc/spec.rst, section ECO 1). ECO 1 adds 154 cells beside the ring interface and moves, removes or resizes
+none. It is signed off as `demmin_chip-eco1` (signoff/demmin_chip_eco1.toml) on the layout of run eco1-03, built from
+commit 6781233: SIGNOFF PASS, 31 checks with the frozen figures and goals, and every own check of release 1.0 run on it
+with its run on a broken input (runs/eco1-03.rst). Its figures are in runs/signoff.csv. A `make signoff` from a clean
+checkout of release 1.1 and `signoff run --release` on that build have not been run yet.
+
+The table gives release 1.1's figures, from run eco1-03 (the top) and make-signoff-04 (the engine, which ECO 1 does
+not touch), unless the row names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
