@@ -1200,3 +1200,7 @@ to what it needs:
      - 520 at most
      - 430 in the trial run eco1-02, the changed nets and the nets beside them whose wires the detailed router moved,
        with 20% for the router's choice of neighbours
+
+Run eco1-03, which is release 1.1, added 154 cells, moved, removed and resized none, and rerouted 425 nets. The
+counter's flops reach their clock 2.03 to 2.04 ns after the pad at the slow corner, inside the 3.5 ns limit, and the
+chains are 778 to 780 flops long but chain 1, which is 795.

@@ -120,3 +120,15 @@ eco1-handoff: eco1-build
 .PHONY: eco1-model-test
 eco1-model-test: eco1-source
 	cd $(ECO1_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest discover -s model/tests -t . -q
+
+# Documents generated from ECO 1's layout: the pad list, the floorplan record and the layout picture
+ECO1_RUN ?= eco1-03
+.PHONY: eco1-pad-list eco1-floorplan-record eco1-picture
+eco1-pad-list: eco1-finish
+	@$(MAKE) --no-print-directory pad-list PAD_LIST_ODB=$(ECO1_RESULTS)/6_final.odb PAD_LIST_RUN=$(ECO1_RUN)
+
+eco1-floorplan-record: eco1-finish
+	@$(MAKE) --no-print-directory floorplan-record FLOORPLAN_ODB=$(ECO1_RESULTS)/6_final.odb FLOORPLAN_RUN=$(ECO1_RUN)
+
+eco1-picture: eco1-finish
+	@$(MAKE) --no-print-directory chip-picture CHIP_RESULTS=$(ECO1_RESULTS)

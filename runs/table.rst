@@ -294,3 +294,14 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean)
      - 62.4%
+   * - eco1-03
+     - demmin_chip (ECO 1)
+     - release 1.1: ECO 1 SIGNOFF PASS (31 checks) with --record, every own check and its run on a broken input
+     - 192
+     - 11,298 (top only, patched RTL; 29,077 with the engine)
+     - +0.504
+     - 0
+     - +0.030
+     - 0
+     - 0 (DRC clean)
+     - 62.4%

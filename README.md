@@ -9,8 +9,8 @@ frame before. The chip is built in IHP SG13G2 with a 91-pad ring, nine two-port 
 
 ![Routed layout of demmin_chip](runs/layout.png)
 
-The picture is the routed top of release 1.0 (run make-signoff-04, runs/make-signoff-04.rst), drawn by `make
-chip-picture` (flow/demmin_chip/floorplan_image.py): the top's cells green, the engine's own cells orange, the SRAMs
+The picture is the routed top of release 1.1 (run eco1-03, runs/eco1-03.rst), drawn by `make
+eco1-picture` (flow/demmin_chip/floorplan_image.py): the top's cells green, the engine's own cells orange, the SRAMs
 and pad groups labelled by role, supply pads red and the TopMetal power straps drawn, fill left out.
 
 ## Status
@@ -35,34 +35,41 @@ not touch), unless the row names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
+| DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload (release 1.0 and the patched bench of 1.1) |
 | 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | make-signoff-04 (engine sign-off) |
 | Hold met at every corner (engine) | +0.047 ns | make-signoff-04 (engine sign-off) |
-| 100 MHz at the slow corner, setup met in every mode (top) | func +0.504 ns (`mem_dq[9]` at its pin); shift and capture +2.85 ns | make-signoff-04 |
-| Hold met at every corner (top) | +0.030 ns (shift, capture and func at fast), func +0.093 ns at slow | make-signoff-04 |
-| SRAM setup 3.5 ns and hold 1.0 ns at every memory pin, `mem_clk` at 13 pF, data lines at 9 pF and 4 pF | slow +0.504 and +0.446 ns, fast +1.010 and +1.840 ns, before the ECO +0.50 and +0.45 ns at slow | mem-branch-04, the same database (our one-corner sessions on sign-off's SPEF, and the ECO's reports) |
-| Clock pin slew 150 ps at typical | 116.2 ps | make-signoff-04 |
-| Port registers within 0.5 ns of their clock's mean (sign-off's clock check, core_clk in func) | 0.191 ns at slow | make-signoff-04 |
-| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.37 to 2.82 ns, frame_clk 1.33 to 2.02 ns at slow | make insertion-delay in make-signoff-04 |
-| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make slot-latency in make-signoff-04 |
-| Static IR drop within 3% (2% top, 1% engine) | engine 0.099%, top 0.339% (131.4 mW, 78.8 mW of it in the pads and 36.8 mW in the engine at its own full-rate workload) | make-signoff-04 |
-| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density), LVS clean, density clean (make chip-density) | make-signoff-04 |
-| Full scan in 8 balanced chains on the frame data pins | 8 chains of 778 to 780 flops: fin_data[i], a test_mode gate, engine chain i (466 or 467), the top's segment i (312 or 313), fout_data[i] | make scan-shift-engine, scan-shift-chip in make-signoff-04 |
-| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make reset-x in make-signoff-04 |
-| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 28,937 at W = 192 (engine 17,779, top 11,158): about 1,100 short at the bound | make-signoff-04 |
-| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its own bench alone; chip 27 of 30 and 17 of 20 | make-signoff-04 |
-| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | make-signoff-04 |
+| 100 MHz at the slow corner, setup met in every mode (top) | func +0.504 ns (`mem_dq[9]` at its pin); shift and capture +2.82 ns; flat func +0.339 ns | eco1-03 |
+| Hold met at every corner (top) | +0.030 ns (shift, capture and func at fast), func +0.099 ns at slow | eco1-03 |
+| SRAM setup 3.5 ns and hold 1.0 ns at every memory pin, `mem_clk` at 13 pF, data lines at 9 pF and 4 pF | slow +0.504 and +0.446 ns, fast +1.010 and +1.840 ns (release 1.0; ECO 1 touches no memory pad net, and sign-off's output checks pass in eco1-03) | mem-branch-04, eco1-03 |
+| Clock pin slew 150 ps at typical, port registers within 0.5 ns of their clock's mean | sign-off's clock check passes (24 of 24) | eco1-03 |
+| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.368 to 2.814 ns (the new counter 2.033 to 2.041 ns), frame_clk 1.332 to 2.030 ns at slow | make eco1-insertion-delay in eco1-03 |
+| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make eco1-slot-latency in eco1-03 |
+| Static IR drop within 3% (2% top, 1% engine) | engine 0.099%, top 0.339% (124.8 mW, 72.1 mW of it in the pads and 36.8 mW in the engine at its own full-rate workload) | eco1-03 |
+| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density), LVS clean, density clean (make eco1-chip-density) | eco1-03 |
+| Full scan in 8 balanced chains on the frame data pins, within 10% | 7 chains of 778 to 780 flops and chain 1 of 795 with the counter's 16 flops, 2.2% apart | make eco1-scan-shift-chip in eco1-03 |
+| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make eco1-reset-x in eco1-03 |
+| `EXPANDED_FRAMES` as the interface specifies it | compared with a count taken from the pins at the end of every bench run, on RTL and both netlists | eco1-03 (bench, gatesim) |
+| ECO 1 frozen figures: cells added, moved, removed, resized; nets rerouted | 154, 0, 0, 0 (bounds 154, 0, 0, 0); 425 (bound 520) | eco1-03 (frozen, goals) |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 29,077 at W = 192 (engine 17,779, top 11,298 with ECO 1): about 900 short at the bound | eco1-03 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its own bench alone; chip 27 of 30 and 18 of 20 | make-signoff-04 (engine), eco1-03 |
+| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | make-signoff-04 (engine), eco1-03 |
 
 ## Open items
 
+- A `make signoff` from a clean checkout of release 1.1, which rebuilds release 1.0 and ECO 1 and writes the
+  hand-off views, and `signoff run --release` on that build, have not been run yet.
+- No bench run reads `EXPANDED_FRAMES` above 265, so bits 9 to 15 of its read path and its wrap are covered only by
+  equivalence and the sign-off's proof against the RTL. A read path that returned only bits 8 to 0 at 0x00A passes every
+  run.
 - Hold at the fast corner is the thinnest margin (+0.030 ns on the fastest scan and functional paths), as in every
-  earlier layout. The ECO repairs hold to a margin of its own and leaves no path short.
+  earlier layout. The timing ECO repairs hold to a margin of its own and leaves no path short.
 - The top's power counts the engine at its own full-rate workload (36.4 mW), which overstates the chip at its own
-  throughput, where the engine's share was 13.8 mW (runs/engine-bench-01.rst).
+  throughput, where the engine's share was 13.8 mW (runs/engine-bench-01.rst). The top's own figure follows the
+  testbench's workload run, which ECO 1's bench patch made longer (124.8 mW against 131.4 mW in release 1.0).
 - The scan lockup latches open on the falling clock edge and are not held to the insertion limit, which is set for flop
-  and SRAM clock pins. They reach 3.14 ns at that edge in release 1.0 (3.73 ns in make-signoff-03), and they work only in the test
-  modes, whose timing sign-off meets.
-- The planned size is about 1,100 logic cells above what the design reaches at the largest accepted window.
+  and SRAM clock pins. They reach 3.14 ns at that edge in release 1.0 (3.73 ns in make-signoff-03), and they work only
+  in the test modes, whose timing sign-off meets.
+- The planned size is about 900 logic cells above what the design reaches at the largest accepted window with ECO 1.
 
 ## Using it
 
@@ -106,6 +113,7 @@ targets:
 | `make eco1-source`, `eco1-synth` | the patched copy of release 1.1 under build/eco1/src, and its synthesis |
 | `make eco1-layout`, `eco1-build` | ECO 1 on release 1.0's final database, then finishing, GDS, seal ring and fill |
 | `make signoff-eco1`, `eco1-own-checks`, `eco1-own-checks-fails`, `eco1-handoff` | sign-off, our checks and the hand-off views of release 1.1 |
+| `make eco1-pad-list`, `eco1-floorplan-record`, `eco1-picture` | the pad list, floorplan record and layout picture from ECO 1's layout |
 | `make outline` | the outline computation of the RTL freeze |
 | `make scan-shift-engine`, `scan-shift-chip`, `reset-x`, `slot-latency` | our simulation checks |
 | `make flat-timing`, `insertion-delay`, `tm2-spacing`, `utilization`, `chip-density` | our layout and timing checks |
