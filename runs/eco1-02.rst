@@ -88,6 +88,6 @@ Figures, release 1.0 (make-signoff-04) and this run
      - 131.4 mW, 0.339%
      - 124.8 mW, 0.339%
 
-The power figure moved because the patched testbench's workload run is longer (505 us against 445 us) and sends the
-frames near the bound at its start, so its mean activity is lower, mostly in the pads (72.1 mW against 78.8 mW). It does
-not measure the layout change.
+The power figure moved because the patched testbench's workload run is longer (505 us against 445 us), with the nine
+frames near the bound and their ring commands after the throughput traffic, so its mean activity is lower, mostly in the
+pads (72.1 mW against 78.8 mW). It does not measure the layout change.

@@ -104,8 +104,8 @@ Release 1.0 is run make-signoff-04. Slacks are sign-off's, over every mode, at t
      - 27 of 30 and 17 of 20; 98.9% and 97.7%
      - 27 of 30 and 18 of 20; 98.9% and 97.7%
 
-The power figure moved with the testbench, not the layout: the patched workload run is 505 us long against 445 us and
-sends the frames near the bound at its start, so the pads switch less on average (eco1-02).
+The power figure moved with the testbench, not the layout: the patched workload run is 505 us long against 445 us, with
+the nine frames near the bound after the throughput traffic, so the pads switch less on average (eco1-02).
 
 Not run or not met
 ------------------
