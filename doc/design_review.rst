@@ -241,8 +241,8 @@ ring read, and checked the clock, scan and frozen figures against release 1.0's 
      - The record check fails a configuration that has no rows in runs/signoff.csv, so a clean make signoff of
        ``demmin_chip-eco1`` could not pass as first ordered.
      - ECO 1 is signed off once with ``--record`` and its rows are committed before the clean run.
-     - Run eco1-03, signed off with ``--record``, whose rows are in runs/signoff.csv. A make signoff from a clean
-       checkout with those rows has not been run yet.
+     - Run eco1-03, signed off with ``--record``, whose rows are in runs/signoff.csv, and the release run on its
+       build (record 16 of 16).
    * - E5
      - minor
      - One clock gate with one leaf buffer drives at most 15 flops under the fanout limit of 8, and the 16 new reset
@@ -282,5 +282,5 @@ ring read, and checked the clock, scan and frozen figures against release 1.0's 
      - minor
      - The plan named no ``--record`` run for the new configuration (as E4).
      - As E4.
-     - Run eco1-03, signed off with ``--record``, whose rows are in runs/signoff.csv. A make signoff from a clean
-       checkout with those rows has not been run yet.
+     - Run eco1-03, signed off with ``--record``, whose rows are in runs/signoff.csv, and the release run on its
+       build (record 16 of 16).

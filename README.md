@@ -27,8 +27,10 @@ patches in eco/eco1 that make applies to a copy, and the layout change is a scri
 database (doc/spec.rst, section ECO 1). ECO 1 adds 154 cells beside the ring interface and moves, removes or resizes
 none. It is signed off as `demmin_chip-eco1` (signoff/demmin_chip_eco1.toml) on the layout of run eco1-03, built from
 commit 6781233: SIGNOFF PASS, 31 checks with the frozen figures and goals, and every own check of release 1.0 run on it
-with its run on a broken input (runs/eco1-03.rst). Its figures are in runs/signoff.csv. A `make signoff` from a clean
-checkout of release 1.1 and `signoff run --release` on that build have not been run yet.
+with its run on a broken input (runs/eco1-03.rst). Its figures are in runs/signoff.csv. `signoff run --release` then
+passed on `demmin_chip-eco1` (32 checks, record 16 of 16) and on `lzs_engine` (28 checks) on that build. A `make
+signoff` from a clean checkout of commit 42fec87 (run make-signoff-05) rebuilt release 1.0's and ECO 1's final
+databases byte for byte (runs/make-signoff-05.rst).
 
 The table gives release 1.1's figures, from run eco1-03 (the top) and make-signoff-04 (the engine, which ECO 1 does
 not touch), unless the row names another run.
@@ -56,8 +58,8 @@ not touch), unless the row names another run.
 
 ## Open items
 
-- A `make signoff` from a clean checkout of release 1.1, which rebuilds release 1.0 and ECO 1 and writes the
-  hand-off views, and `signoff run --release` on that build, have not been run yet.
+- The release runs of release 1.1 ran on the build of run eco1-03, whose final databases make-signoff-05 rebuilt
+  byte for byte from a clean checkout, and not on the clean build itself.
 - No bench run reads `EXPANDED_FRAMES` above 265, so bits 9 to 15 of its read path and its wrap are covered only by
   equivalence and the sign-off's proof against the RTL. A read path that returned only bits 8 to 0 at 0x00A passes every
   run.
