@@ -9,12 +9,20 @@ up to this record change only documents and records. The run built and signed of
 .. code-block:: text
 
    PASS engine-views
-   PASS signoff-engine-run          SIGNOFF PASS lzs_engine, record 17 of 17
+   PASS signoff-engine-run          SIGNOFF PASS lzs_engine: 27 passed, record 17 of 17
    PASS chip-build
    PASS eco1-build
+   PASS signoff-chip                SIGNOFF PASS demmin_chip: 30 passed, record 16 of 16
+   PASS signoff-eco1                SIGNOFF PASS demmin_chip-eco1: 31 passed, record 16 of 16
+   PASS our checks of release 1.0 (9) and their runs on broken inputs (8)
+   PASS our checks of ECO 1 (8) and their runs on broken inputs (8)
+   PASS eco1-handoff                23 files of run make-signoff-05 at 42fec87, with MANIFEST.txt
+   make signoff: 211 minutes
 
-The steps after these (the sign-off of both tops, our checks on both and the hand-off) were still running when this
-record was written.
+Every one of the 40 steps passed. The engine's flow took 38 minutes, the top's 66 from synthesis to the sealed GDS
+(35 in detailed routing and 18 in the timing ECO), ECO 1 from its synthesis to its sealed GDS 35 (29 in the ECO 1
+stage), and the top's and ECO 1's sign-off about 45 minutes each, the second beside our checks of release 1.0. The
+density deck on ECO 1's GDS before fill, which its -fails run needs, took as long as ECO 1's sign-off.
 
 The same databases
 ------------------
@@ -35,7 +43,8 @@ Release runs
    SIGNOFF PASS lzs_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
    SIGNOFF PASS demmin_chip-eco1: 32 passed; not applicable: rebuilt, faults
 
-The release run of ``demmin_chip-eco1`` compared its figures with runs/signoff.csv (record 16 of 16).
+The release run of ``demmin_chip-eco1`` compared its figures with runs/signoff.csv (record 16 of 16). ECO 1's sealed
+GDS of this run differs from eco1-03's only where it carries dates, as release 1.0's did in make-signoff-04.
 
 Not run or not met
 ------------------

@@ -305,3 +305,14 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean)
      - 62.4%
+   * - make-signoff-05
+     - lzs_engine, demmin_chip and demmin_chip (ECO 1)
+     - release 1.1: make signoff in one call at commit 42fec87, release 1.0 and ECO 1 rebuilt byte for byte, SIGNOFF PASS at every level, every own check
+     - 192
+     - 29,077 (engine 17,779, top 11,298 with ECO 1)
+     - engine +0.209; top +0.504
+     - 0
+     - engine +0.047; top +0.030
+     - 0
+     - 0 (DRC clean at every level)
+     - 62.4%

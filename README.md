@@ -28,12 +28,15 @@ database (doc/spec.rst, section ECO 1). ECO 1 adds 154 cells beside the ring int
 none. It is signed off as `demmin_chip-eco1` (signoff/demmin_chip_eco1.toml) on the layout of run eco1-03, built from
 commit 6781233: SIGNOFF PASS, 31 checks with the frozen figures and goals, and every own check of release 1.0 run on it
 with its run on a broken input (runs/eco1-03.rst). Its figures are in runs/signoff.csv. `signoff run --release` then
-passed on `demmin_chip-eco1` (32 checks, record 16 of 16) and on `lzs_engine` (28 checks) on that build. A `make
-signoff` from a clean checkout of commit 42fec87 (run make-signoff-05) rebuilt release 1.0's and ECO 1's final
-databases byte for byte (runs/make-signoff-05.rst).
+passed on `demmin_chip-eco1` (32 checks, record 16 of 16) and on `lzs_engine` (28 checks) on that build. One `make
+signoff` call from a clean checkout of commit 42fec87 (run make-signoff-05, 211 minutes) built and signed off release
+1.0 and then ECO 1, every step passing (engine 27 checks, release 1.0's top 30, ECO 1 31, each with its record),
+rebuilt release 1.0's and ECO 1's final databases byte for byte, and wrote the hand-off views of release 1.1
+(runs/make-signoff-05.rst).
 
 The table gives release 1.1's figures, from run eco1-03 (the top) and make-signoff-04 (the engine, which ECO 1 does
-not touch), unless the row names another run.
+not touch), unless the row names another run. make-signoff-05 built the same databases, and its sign-off matched
+those figures (record 16 of 16).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -88,8 +91,8 @@ It runs the Python reference model's tests (also on the patched copy of release 
 `signoff run --only lock,design,bench,mutants,coverage` at both levels of release 1.0 and on the top of release 1.1
 (`demmin_chip-eco1`, the patched copy of ECO 1), the engine's flow through placement with its floorplan and constraint checks and
 `signoff run --early`, the top's synthesis with `signoff run --early` on its netlist, and the short reset and crossing
-runs of the bench. On a clean clone with an empty HOME it took 17.5 minutes here (commit 0e7184d with the
-documents of the release 1.0 record).
+runs of the bench. On a clean clone with an empty HOME it took 18.4 minutes here at commit 239319d, with ECO 1's bench,
+mutants and coverage beside release 1.0's, while a flow ran beside it.
 
 `make signoff` rebuilds both levels of release 1.0 from a clean checkout to GDS (the top with seal ring and fill),
 then ECO 1 on release 1.0's final database, runs the sign-off command on the engine, on release 1.0's top and on ECO
@@ -100,8 +103,9 @@ build, and ECO 1's sign-off beside our checks of release 1.0. It prints one PASS
 make-signoff-04 (release 1.0 alone) took 162 minutes in one call from a clean checkout at 8 threads: the engine's flow
 43 minutes (its sign-off then ran beside the top's build), the top's flow 64 minutes from synthesis to the sealed GDS
 (31 of them in detailed routing and 18 in the ECO), the top's sign-off 42
-minutes, most of it DRC and LVS, and our checks with their runs on broken inputs and the hand-off views 13. Other
-targets:
+minutes, most of it DRC and LVS, and our checks with their runs on broken inputs and the hand-off views 13. Run
+make-signoff-05 (release 1.0 and ECO 1) took 211 minutes, ECO 1 adding 35 minutes of build and about 50 of sign-off
+and checks. Other targets:
 
 | Target | What it does |
 |---|---|
