@@ -19,7 +19,7 @@ up to this record change only documents and records. The run built and signed of
    PASS eco1-handoff                23 files of run make-signoff-05 at 42fec87, with MANIFEST.txt
    make signoff: 211 minutes
 
-Every one of the 40 steps passed. The engine's flow took 38 minutes, the top's 66 from synthesis to the sealed GDS
+Every one of the 40 steps passed. The engine's flow took 40 minutes, the top's 67 from synthesis to its final database
 (35 in detailed routing and 18 in the timing ECO), ECO 1 from its synthesis to its sealed GDS 35 (29 in the ECO 1
 stage), and the top's and ECO 1's sign-off about 45 minutes each, the second beside our checks of release 1.0. The
 density deck on ECO 1's GDS before fill, which its -fails run needs, took as long as ECO 1's sign-off.
