@@ -43,8 +43,8 @@ Release runs
    SIGNOFF PASS lzs_engine: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
    SIGNOFF PASS demmin_chip-eco1: 32 passed; not applicable: rebuilt, faults
 
-On this run's own build, in the clone, ``signoff run --release`` on the engine passed too (27 checks; lock not
-applicable there). The release run of ``demmin_chip-eco1`` compared its figures with runs/signoff.csv (record 16 of 16). ECO 1's sealed
+On this run's own build, in the clone, ``signoff run --release`` passed too: the engine with 27 checks and
+``demmin_chip-eco1`` with 31 (record 16 of 16), lock not applicable there. The release run of ``demmin_chip-eco1`` compared its figures with runs/signoff.csv (record 16 of 16). ECO 1's sealed
 GDS of this run differs from eco1-03's only where it carries dates, as release 1.0's did in make-signoff-04.
 
 Not run or not met

@@ -32,7 +32,7 @@ passed on `demmin_chip-eco1` (32 checks, record 16 of 16) and on `lzs_engine` (2
 signoff` call from a clean checkout of commit 42fec87 (run make-signoff-05, 211 minutes) built and signed off release
 1.0 and then ECO 1, every step passing (engine 27 checks, release 1.0's top 30, ECO 1 31, each with its record),
 rebuilt release 1.0's and ECO 1's final databases byte for byte, and wrote the hand-off views of release 1.1
-(runs/make-signoff-05.rst).
+(runs/make-signoff-05.rst). `signoff run --release` passed on that build as well, on the engine and on ECO 1.
 
 The table gives release 1.1's figures, from run eco1-03 (the top) and make-signoff-04 (the engine, which ECO 1 does
 not touch), unless the row names another run. make-signoff-05 built the same databases, and its sign-off matched
@@ -61,8 +61,6 @@ those figures (record 16 of 16).
 
 ## Open items
 
-- The release runs of release 1.1 ran on the build of run eco1-03, whose final databases make-signoff-05 rebuilt
-  byte for byte from a clean checkout, and not on the clean build itself.
 - No bench run reads `EXPANDED_FRAMES` above 265, so bits 9 to 15 of its read path and its wrap are covered only by
   equivalence and the sign-off's proof against the RTL. A read path that returned only bits 8 to 0 at 0x00A passes every
   run.
