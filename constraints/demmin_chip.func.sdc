@@ -7,8 +7,9 @@ create_clock -name frame_clk -period 20.0 [get_ports frame_clk]
 create_clock -name mem_fb_clk -period 10.0 [get_ports mem_fb_clk]
 create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 
-# mem_clk is core_clk inverted on a leaf of its tree and then delayed, so the SRAM's edge falls half a
-# cycle after the pad flops launch. Its latency to the port is propagated like any other clock's.
+# mem_clk is core_clk inverted on the memory clock branch of its tree, driving its pad directly, so the
+# SRAM's edge falls half a cycle after the pad flops launch. Its latency to the port is propagated like
+# any other clock's.
 create_generated_clock -name mem_clk -source [get_ports core_clk] -divide_by 1 -invert [get_ports mem_clk]
 
 set_clock_uncertainty -setup 0.30 [get_clocks {core_clk mem_fb_clk ring_clk mem_clk}]

@@ -67,7 +67,7 @@ lib = { slow = "build/lzs_engine/results/ihp-sg13g2/lzs_engine/base/lzs_engine_s
 hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
-reason = "the top's scan segments are stitched by the flow after global placement, one in front of each engine chain"
+reason = "the top's scan segments are stitched by the flow after global placement, one behind each engine chain, between its scan output and the fout_data multiplexer"
 
 # The board's 10 pF lies beyond the output pads' Liberty capacitance limit (about 2.2 pF), but inside the
 # range of their delay tables, which is what the pad is held to.
@@ -126,7 +126,7 @@ reason = "descriptor and read FIFO entries, written before the pointer that cove
 scheme = "other"
 from = ["u_core.u_mem_ctrl.g_dq_oe[*].enable_q", "u_core.u_mem_ctrl.mem_dq_q"]
 to = ["u_core.u_mem_rd_fifo.capture_q"]
-reason = "the dq pads' own drive returns through their input buffers; capture_q is written into the read FIFO only for read cycles, whose dq drivers the memory controller has turned off a cycle before"
+reason = "the dq pads' own drive returns through their input buffers into capture_q, which every mem_fb_clk edge loads; a capture has a full mem_fb_clk cycle to settle before it is copied into a FIFO entry, and only the read slots that calibration found are used as read data"
 
 
 [[crossing]]
