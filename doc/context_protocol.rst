@@ -209,8 +209,9 @@ models do not cover them, so the chip-level bench carries them:
 
 * a disabled DLCI that is in no slot takes no slot and is copied at once, so an ``ENABLE`` that lands between its
   lookup and its activation leaves that frame copied (an order that the interface, section Where requests meet, leaves free);
-* the reset bits are cleared and the sequence number advanced at the frame's commit, not at its activation, so
-  ``READ_DLCI`` during a frame returns the state from before it;
+* a compressed frame's activation advances the tag's sequence number as well as clearing its reset bits, and its
+  commit writes only the fill and write position, so ``READ_DLCI`` during a frame returns the state after its
+  activation;
 * after a core-side reset the active slot stays active, and a loading or draining slot is released with a write-back
   of its tag (which now holds a reset pending) and no drain;
 * a released DLCI that is disabled or has a reset pending is written back but not drained, because its memory copy

@@ -174,7 +174,7 @@ its run has passed, and the table is updated as tests land.
        625, the longest chain is 49% longer than the shortest, and no stitching of the top can reach 10% while the
        engine's chains are fixed at 932.
      - The engine brings eight chains of 466 or 467 flops, and the top stitches its own flops in eight segments of 312
-       or 313, one in front of each engine chain. Every chip chain then holds about 779 flops.
+       or 313, one behind each engine chain. Every chip chain then holds about 779 flops.
      - The flow's chain report and make scan-shift-chip (passed: eight chains of 778 to 780 flops).
    * - R22
      - serious

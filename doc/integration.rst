@@ -63,7 +63,8 @@ Clocks
      - ``mem_clk`` returned from the SRAM's clock pin over the board.
    * - ``mem_clk`` (output)
      - 100 MHz
-     - ``core_clk`` inverted and delayed by about 1 ns inside the chip, for the SRAM's clock pin.
+     - ``core_clk`` inverted on the memory clock branch inside the chip, driving its pad directly with no fixed delay,
+       for the SRAM's clock pin.
 
 ``core_clk``, ``frame_clk`` and ``ring_clk`` are asynchronous to each other, and no phase between them is required.
 ``mem_clk`` rises shortly after each falling edge of ``core_clk`` at the pins, which puts the SRAM's edge half a cycle
@@ -220,8 +221,9 @@ and waits for ``READY``.
      - 1 us low at least, every clock running
      - directory clear and read calibration, ``READY`` about 10.3 us after the release
    * - ``RESET_FRAME``
-     - 16 ``frame_clk`` cycles
-     - the output frame that was cut off is sent again in full, and the input frame that was being received is lost
+     - 16 ``frame_clk`` cycles, from the third edge after ``fin_ready`` falls
+     - the output frame that was cut off is sent again in full, and the input frame that was being received is lost;
+       a frame whose last byte was taken before ``fin_ready`` fell is kept
    * - ``RESET_CORE``
      - 16 ``core_clk`` and 16 ``mem_fb_clk`` cycles
      - read calibration (about 45 core cycles), then ``READY``; every DLCI held on the chip answers its next frame

@@ -75,7 +75,8 @@ All outputs use 16 mA pads. Every input is sampled on the rising edge of its ref
    * - ``mem_clk``
      - out
      - 
-     - Forwarded core clock for the external SRAM, inverted and delayed by about 1 ns.
+     - Forwarded core clock for the external SRAM: ``core_clk`` inverted on the memory clock branch, driving its pad
+       directly with no fixed delay.
    * - ``mem_fb_clk``
      - in
      - 
@@ -185,14 +186,16 @@ other address bits are carried through unchanged and not checked.
      - dropped and counted in ``RUNT_DROPS``
    * - oversize
      - over 1,600
-     - dropped at its 1,601st byte and counted in ``OVERSIZE_DROPS``; the rest up to ``fin_eof`` is taken and ignored
+     - dropped at its 1,601st byte and counted in ``OVERSIZE_DROPS``; the rest up to ``fin_eof`` is taken and ignored,
+       and an oversize frame that a new ``fin_sof`` cuts is counted only as oversize
    * - aborted
      - a ``fin_sof`` before the ``fin_eof``
      - the unfinished frame is dropped and counted as a runt, and the new frame starts
 
 ``fin_ready`` is 0 while the frame side is in reset, and from ``rst_n`` until the chip is ready (register ``STATUS``).
-Otherwise it is 1 while the input buffer has room for another byte. The input buffer holds 2,048 bytes and 16 frames, so
-one maximum frame always fits once the frames before it have been compressed.
+Otherwise it is 1 while more than four bytes of the input buffer are free, and it can be 0 with four or fewer free. The
+input buffer holds 2,048 bytes and 16 frames, so one maximum frame always fits once the frames before it have been
+compressed. A frame is compressed only after its last byte has been taken.
 
 Frame output
 ------------
@@ -277,7 +280,8 @@ The hash of the three bytes a, b and c that start at a byte is 9 bits wide:
    hash = (a << 1) ^ ((b & 0x0F) << 5) ^ (b >> 3) ^ c
 
 Every payload byte but the frame's last two reads the head table entry of its hash and then writes its own position
-into that entry, with the valid bit set. The entry that a byte reads gives its candidate if it is valid and its
+into that entry, with the valid bit set. Bits 14 to 11 of an entry are ignored, since the engine reads only bit 15 and
+bits 10 to 0. The entry that a byte reads gives its candidate if it is valid and its
 distance is at least W and no more than the fill. The entry was written by the latest earlier byte with the same hash,
 which may lie in an earlier frame, or more than 2,048 bytes back, where the candidate names a newer byte. An entry
 that one of the four bytes before wrote is not read at all, which gives the same result, since its distance is below
@@ -289,7 +293,7 @@ cycle. The candidate of byte p has the five cycles in which the hash run compare
 the port serves, in this order:
 
 1. the hash run's continuation read, which the run makes in the cycle in which it starts at a source position that
-   is a multiple of 4, and in each cycle in which its source moves on to such a position;
+   is a multiple of 4, and in each cycle in which the run goes on and its source moves on to such a position;
 2. the oldest candidate still short of a word, the word that holds its position first. In its fifth cycle a
    candidate that still needs both words is passed over.
 
@@ -338,7 +342,7 @@ Head table after a reset
 The head table is emptied when a context with a reset pending is loaded into a slot. A frame with R = 1 whose context
 stayed in its slot (the DLCI's previous frame still active or draining), or was already loading when the request
 arrived, starts with the table that the DLCI's earlier frames left. After a core-side reset, a DLCI that was held in
-a slot may start with entries of the interrupted compression or load, which cannot be known at the pins. Such entries
+a slot may start with entries of the interrupted compression, load or clear, which cannot be known at the pins. Such entries
 can only give candidates within the new history, so the frame still decodes, but its tokens depend on the slot's
 timing. Outside these cases every compressed frame can be predicted bit for bit.
 
@@ -362,7 +366,8 @@ The address is ``{dlci[9:0], offset[10:0]}``.
    * - 0 to 1,023
      - history: word o holds history byte 2o in bits 7 to 0 and byte 2o + 1 in bits 15 to 8
    * - 1,024 to 1,535
-     - hash-head table: entry h holds ``{valid, 0000, position[10:0]}``
+     - hash-head table: entry h holds ``{valid, 0000, position[10:0]}``; after a core-side reset that cuts a head table
+       clear, the entries that the clear had not reached can hold any value until the DLCI's table is next cleared
    * - 1,536 and 1,537 of DLCI 0
      - read calibration words, written and read after every reset of the core side
    * - the rest
@@ -379,7 +384,8 @@ shifts its register by one bit towards ``ring_out``, taking ``ring_in`` at the o
 the register becomes ``{reg[30:0], ring_in}`` and ``ring_out`` shows ``reg[31]``. On an edge with ``ring_load`` = 1 it
 does not shift. Instead the register's word becomes the command, and the register is loaded with the response word.
 The master therefore shifts 32 bits of command into the chip, pulses ``ring_load`` for one edge, and reads the
-response as it shifts in the next command.
+response as it shifts in the next command. After ``rst_n`` rises the ring ignores up to three ``ring_clk`` edges, so
+the master starts shifting at the fourth.
 
 Command word:
 
@@ -458,8 +464,8 @@ command that arrives before the chip is ready waits for the directory clear (abo
 ``BUSY`` until then.
 
 ``READ_DLCI`` data: bit 15 enable, bits 14 and 13 the reset state (bit 13 a pending reset request, bit 14 a pending
-resynchronization after a core-side reset), bit 12 the history has wrapped, bits 11 to 8 zero, bits 7 to 0 the
-sequence number of the next compressed frame.
+resynchronization after a core-side reset), bit 12 the stored wrapped flag, bits 11 to 8 zero, bits 7 to 0 the stored
+sequence number, which the next compressed frame carries unless a reset is pending (then 0).
 
 Registers for ``READ_REG``. The counters are 16 bits wide, wrap around, and are cleared only by ``rst_n``.
 
@@ -529,8 +535,8 @@ Resets
    * - frame side
      - ``RESET_FRAME``
      - ``frame_clk`` logic: the input frame being received and the output frame being sent
-     - frames already in the buffers
-     - 16 ``frame_clk`` cycles, timed by the chip
+     - frames already in the buffers, and a frame whose last byte was taken before ``fin_ready`` fell
+     - 16 ``frame_clk`` cycles from the third edge after ``fin_ready`` falls, timed by the chip
    * - core side
      - ``RESET_CORE``
      - ``core_clk`` and ``mem_fb_clk`` logic: the frame being compressed, the loads and drains in progress
@@ -538,11 +544,14 @@ Resets
      - 16 ``core_clk`` cycles, then the read calibration, timed by the chip
 
 Every reset asserts at once in all the logic it clears and is released through a synchronizer in each clock domain.
-The two soft resets also assert synchronously to each domain's clock, so no SRAM or memory write is cut half way.
+The two soft resets also assert synchronously to each domain's clock, so no SRAM or memory write is cut half way. The
+frame-side reset first sets ``fin_ready`` to 0 and asserts at the third ``frame_clk`` edge after ``fin_ready`` falls,
+so every byte taken up to the fall is received, and a frame whose last byte it was is kept and counted in
+``RX_FRAMES``. ``fout`` keeps sending until the reset asserts.
 
 After a frame-side reset, the output frame that was cut off is sent again in full, starting with ``fout_sof``; the
-framer must discard a frame that a new ``fout_sof`` interrupts. The input frame that was being received is lost, and
-bytes are ignored until the next ``fin_sof``. After a core-side reset, the frame that was being compressed is compressed
+framer must discard a frame that a new ``fout_sof`` interrupts. The input frame that was being received is lost and
+not counted, and bytes are ignored until the next ``fin_sof``. After a core-side reset, the frame that was being compressed is compressed
 again from its start, and every DLCI that was held in a context slot gets a reset pending, so its next frame carries
 R = 1. While a side is in reset its ports take nothing: ``fin_ready`` and ``fout_valid`` are 0 during a frame-side reset,
 and ``mem_ce_n`` is 1 during a core-side reset.
@@ -599,7 +608,9 @@ written in the same cycle is never used.
    * - A frame for the DLCI whose slot is draining
      - The drain stops and the slot becomes active again; the slot is drained in full later.
    * - ``READ_DLCI`` and a frame on the same DLCI
-     - The read returns the state before or after that frame's activation; the order is free.
+     - The read returns the state before or after that frame's activation; the order is free. A compressed frame's
+       activation advances the sequence number and clears the reset state in one step, and the wrapped flag follows
+       when the frame is complete.
    * - A core-side reset during a drain
      - The memory copy may be half written; the DLCI's reset pending makes its next frame start empty.
    * - A frame-side reset and a core-side reset together

@@ -87,7 +87,9 @@ draining (being written back after its frame). The context manager keeps a tag f
 and a copy of the DLCI's directory entry (enable, 2-bit reset state, sequence number, 11-bit write position and a
 wrapped flag). While a DLCI is resident, its tag is the only live copy of the entry. Frames and ring commands update
 the tag, and the tag is written back to the directory when the slot is released. The directory is read only for a DLCI
-that is in no slot.
+that is in no slot. A compressed frame's activation advances its tag's sequence number and clears the reset state that
+it takes, and its commit writes the new write position and wrapped flag, so a ``READ_DLCI`` between the two returns the
+state after the activation, with any ring command that came later.
 
 Only one context request is outstanding. The parser issues the request for frame k + 1 when frame k becomes active,
 and the context manager judges it against the roles that frame k + 1 will meet:
@@ -158,9 +160,9 @@ table at 1,024 to 1,535. The memory controller gives the bus to the loader and t
 leaves at least three idle cycles between a read and a write. Every output to the memory (address, controls, write
 data and the data output enables) comes from a flop placed beside its pad.
 
-``mem_clk`` is ``core_clk`` inverted by a ``clock_inv`` on the same leaf level of the tree as the pad flops, followed
-by two ``delay_cell`` instances. The inversion puts the memory's clock edge half a cycle after the data launch, and the
-delay centres the SRAM's setup and hold window (section Budgets).
+``mem_clk`` is ``core_clk`` inverted by a ``clock_inv`` on the memory clock branch of the tree, which also clocks the
+pad flops, and the inverter drives its pad directly with no fixed delay. The inversion puts the memory's clock edge half
+a cycle after the data launch (section Budgets).
 
 Read data return on the board with ``mem_fb_clk``, whose phase against ``core_clk`` depends on the board. No strobe
 marks which ``mem_fb_clk`` edges carry read data, so ``mem_rd_fifo`` captures the data pads on every ``mem_fb_clk``
@@ -334,15 +336,17 @@ memory is read again.
    * - frame side
      - 16 ``frame_clk`` cycles, timed by the chip
      - This is several times the depth of the frame-side pipelines and of the synchronizers that report the reset to
-       the core side. The committed pointers and their handshakes are on the hard reset and keep running.
+       the core side. The committed pointers and their handshakes are on the hard reset and keep running. The reset
+       asserts at the third edge after ``fin_ready`` falls, because a last byte taken at the edge at which it falls
+       reaches the input buffer's committed pointer two edges later (byte register, then commit flop).
    * - core side
      - 16 ``core_clk`` cycles and 16 ``mem_fb_clk`` cycles, timed by the chip
      - The 16 cycles cover the engine's 14-cycle lookahead-to-decision distance. The ``mem_fb_clk`` side starts its own
        16 cycles after its synchronizer, and the core side is released only when that side has finished. The read
        calibration (about 45 cycles) follows, and ``READY`` returns after it.
 
-While logic is in reset, or the directory is being cleared, its ports accept nothing, so ``fin_ready`` and
-``fout_valid`` are 0 and ``mem_ce_n`` is 1.
+While logic is in reset its ports accept nothing, so ``fin_ready`` and ``fout_valid`` are 0 and ``mem_ce_n`` is 1.
+During the directory clear ``fin_ready`` and ``fout_valid`` are 0 and the memory sees only the calibration accesses.
 
 Floorplan
 ---------
@@ -1126,13 +1130,16 @@ The change is the patch eco/eco1/rtl.patch. A new module, ``expanded_counter`` (
 patched copy), holds the comparison, a clock gate and the 16-bit count, and ``ring_if`` instantiates it and returns it
 at address 0x00A. The count's clock gate opens on the commit event of a frame that expands, and while the reset is
 asserted, as the other counters' gates do. The testbench and reference model changes are eco/eco1/bench.patch and
-eco/eco1/model.patch. ``make eco1-source`` applies all three to a copy of rtl/, tb/ and model/ under build/eco1/src, and
-the frozen files stay as released.
+eco/eco1/model.patch. The build applies all three to a copy of rtl/, tb/ and model/, with ECO 2's after them (section
+Release 1.2), and the frozen files stay as released.
 
 The layout change
 ~~~~~~~~~~~~~~~~~
 
-ECO 1 is a stage of its own (eco/eco1/layout.tcl) on release 1.0's final database. It re-places no existing cell and
+Release 1.1 was laid out by a stage of its own (eco/eco1/layout.tcl) on release 1.0's final database. Release 1.2 lays
+the top out again (section Release 1.2), so that stage, its make fragments (eco/eco1/eco1.mk and eco1_checks.mk) and its
+sign-off configuration are no longer part of the build, and they run as they stand at commit fd0ac4f. The stage
+re-places no existing cell and
 leaves the clock tree as built. The patched RTL is synthesized with the top's settings (``make eco1-synth``), and the
 stage takes the counter's cells from that netlist, under their synthesized names, so that equivalence compares the
 registers by name. It then does the following, in this order.
@@ -1204,3 +1211,55 @@ to what it needs:
 Run eco1-03, which is release 1.1, added 154 cells, moved, removed and resized none, and rerouted 425 nets. The
 counter's flops reach their clock 2.03 to 2.04 ns after the pad at the slow corner, inside the 3.5 ns limit, and the
 chains are 778 to 780 flops long but chain 1, which is 795.
+
+Release 1.2: two mends of release 1.1
+-------------------------------------
+
+Release 1.2 mends two faults of release 1.1 that show at the pins. The RTL change is eco/eco2/rtl.patch, applied after
+ECO 1's patches, and the testbench change eco/eco2/bench.patch. ``make release12-source`` applies the patches of
+ECO 1 and then those of ECO 2 to a copy of rtl/, tb/ and model/ under build/release12/src.
+
+A frame lost to RESET_FRAME
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A byte taken from ``fin`` reaches the input buffer's committed pointer two ``frame_clk`` edges later: ``frame_rx``
+registers the byte, then sets its commit flop, and ``in_buffer`` moves the committed pointer on the next edge. The byte
+register and the commit flop are on the frame-side soft reset, the committed pointer on the hard reset. In release 1.1
+the sequencer in ``clock_reset`` asserted the soft reset at the first ``frame_clk`` edge after its start, and
+``fin_ready`` stayed 1 up to that edge, so a frame whose last byte was taken at that edge or one edge before it was
+cleared on its way to the buffer. It was never sent and never counted, although every byte had been accepted.
+
+The sequencer now holds ``fin_ready`` at 0 from its start (``frame_hold`` into ``frame_rx``) and asserts the reset at
+the third edge after ``fin_ready`` falls, when a frame completed by the last byte accepted has been committed. The
+reset then lasts 16 cycles, as before, so the sequence takes three ``frame_clk`` cycles longer in all (about 60 ns),
+and the ``STATUS`` bit of the frame side stays up for as much longer.
+
+The other soft resets have no such gap. ``frame_tx`` commits an output frame in the edge at which its last byte is
+taken, straight into the hard-reset pointer of ``out_buffer`` and the event toggle of ``ring_if``. On the core side the
+context manager writes the frame's history position into the slot tag (hard reset) at the commit edge and pulses
+``frame_commit`` (soft reset), which both buffers take one edge later. A core-side reset that asserts in between leaves
+the frame uncommitted in both buffers, so it is compressed again from its start; the tag's newer position does no
+harm, because the same reset gives every resident DLCI a resynchronization and the frame starts from an empty history.
+
+READ_DLCI during a frame
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 a compressed frame's activation took the sequence number and the reset state from the slot tag, but
+the tag was advanced and its consumed reset bits cleared only at the frame's commit, while ``ENABLE``, ``DISABLE`` and
+``RESET_REQ`` change the tag at once. A ``READ_DLCI`` between a later command and the commit returned the command's bits
+with the sequence number from before the frame: ``ENABLE`` loaded during a frame sent with sequence number 1 read
+0xA001, a state that no order of the frame and the command gives. The frames themselves came out right.
+
+The activation now writes the frame's changes to the tag in one step: the sequence number becomes the frame's own plus
+one, and both reset bits are cleared. The commit writes only the write position and the wrapped flag, which depend on
+the bytes that the engine has written. A command during the frame therefore acts on the state after the activation,
+the same example reads 0xA002, and the bookkeeping that kept a command's request from being cleared at the commit
+(``ack_request``, ``ack_resync``, ``frame_seq``) is gone.
+
+Layout
+~~~~~~
+
+The change reaches the frame-side reset sequencer, ``fin_ready`` and the tag logic of all three slots, so the top is
+laid out again by its own flow and scripts, unchanged since release 1.0, on the patched copy (``make release12-build``).
+The engine is release 1.0's. Release 1.2 is signed off with signoff/demmin_chip_release12.toml (``name =
+"demmin_chip-release12"``), which includes the top's locked limits.

@@ -153,11 +153,13 @@ n + 3.
      - clock, ``core_rst_n``
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, out
-     - the engine's eight scan chains, each the tail of one chip chain; ``scan_out`` is tied low in the RTL and
-       stitched by the flow
+     - the engine's eight scan chains, each the head of one chip chain, behind ``fin_data`` and ahead of the top's
+       segment; ``scan_out`` is tied low in the RTL and stitched by the flow
    * - ``in_data[7:0]``, ``in_valid``, ``in_last``, ``in_ready``
      - in, in, in, out
-     - payload bytes; ``in_last`` marks the frame's last byte; one byte per cycle at most
+     - payload bytes; ``in_last`` marks the frame's last byte; one byte per cycle at most. The token choice of the
+       interface holds for payload bytes on consecutive cycles. With gaps in ``in_valid`` the stream still decodes,
+       but its tokens are free
    * - ``ctl_start``
      - in
      - pulse, only while ``ctl_busy`` is 0: start a frame

@@ -1,12 +1,14 @@
 # Chip testbench: Verilator build of demmin_tb and every run
 
-BENCH_BUILD := $(BUILD)/bench
+# BENCH_SOURCE names the tree that holds rtl/ and tb/: the checkout, or a patched copy of a later release.
+BENCH_SOURCE ?= .
+BENCH_BUILD ?= $(BUILD)/bench
 BENCH_SIM := $(BENCH_BUILD)/obj/Vdemmin_tb
 
-BENCH_RTL = $(sort $(wildcard rtl/lib/*.v rtl/engine/*.v rtl/core/*.v rtl/chip/*.v))
-BENCH_TB := tb/demmin_tb_pkg.sv tb/context_sram.sv tb/framer.sv tb/ring_master.sv \
-            tb/demmin_scoreboard.sv tb/demmin_tb.sv
-BENCH_INC := tb/bench_helpers.svh tb/chip_runs.svh
+BENCH_RTL = $(sort $(wildcard $(addprefix $(BENCH_SOURCE)/rtl/,lib/*.v engine/*.v core/*.v chip/*.v)))
+BENCH_TB := $(addprefix $(BENCH_SOURCE)/tb/,demmin_tb_pkg.sv context_sram.sv framer.sv ring_master.sv \
+            demmin_scoreboard.sv demmin_tb.sv)
+BENCH_INC := $(addprefix $(BENCH_SOURCE)/tb/,bench_helpers.svh chip_runs.svh)
 
 BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS = $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -40,7 +42,7 @@ bench-build: $(BENCH_SIM)
 $(BENCH_SIM): $(BENCH_TB) $(BENCH_INC) $(BENCH_RTL)
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module demmin_tb -Itb -Irtl/lib --Mdir $(BENCH_BUILD)/obj -o Vdemmin_tb \
+	  --top-module demmin_tb -I$(BENCH_SOURCE)/tb -I$(BENCH_SOURCE)/rtl/lib --Mdir $(BENCH_BUILD)/obj -o Vdemmin_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 bench: $(BENCH_SIM)
@@ -65,27 +67,27 @@ bench: $(BENCH_SIM)
 # Reset and crossing runs (tb/reset_runs.svh). Both builds see the handshake edges inside the
 # chip (RESET_PROBES); the second also gives every synchronizer bit a random extra destination
 # cycle, seeded per run by +verilator+seed+N.
-RESET_BUILD := $(BUILD)/bench_resets
+RESET_BUILD ?= $(BUILD)/bench_resets
 RESET_SIM := $(RESET_BUILD)/obj/Vdemmin_tb
-SYNC_BUILD := $(BUILD)/bench_sync
+SYNC_BUILD ?= $(BUILD)/bench_sync
 SYNC_SIM := $(SYNC_BUILD)/obj/Vdemmin_tb
 
-$(BENCH_SIM): tb/reset_runs.svh
+$(BENCH_SIM): $(BENCH_SOURCE)/tb/reset_runs.svh
 
-$(RESET_SIM): $(BENCH_TB) $(BENCH_INC) tb/reset_runs.svh $(BENCH_RTL)
+$(RESET_SIM): $(BENCH_TB) $(BENCH_INC) $(BENCH_SOURCE)/tb/reset_runs.svh $(BENCH_RTL)
 	mkdir -p $(RESET_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRESET_PROBES \
-	  --top-module demmin_tb -Itb -Irtl/lib --Mdir $(RESET_BUILD)/obj -o Vdemmin_tb \
+	  --top-module demmin_tb -I$(BENCH_SOURCE)/tb -I$(BENCH_SOURCE)/rtl/lib --Mdir $(RESET_BUILD)/obj -o Vdemmin_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(RESET_BUILD)/build.log 2>&1 || \
 	  { tail -n 20 $(RESET_BUILD)/build.log; exit 1; }
 
 # The random-delay build takes the bench's own sync_bit in place of the RTL's.
-SYNC_RTL = $(filter-out rtl/lib/sync_bit.v,$(BENCH_RTL)) tb/sync_bit_random_delay.v
+SYNC_RTL = $(filter-out $(BENCH_SOURCE)/rtl/lib/sync_bit.v,$(BENCH_RTL)) $(BENCH_SOURCE)/tb/sync_bit_random_delay.v
 
-$(SYNC_SIM): $(BENCH_TB) $(BENCH_INC) tb/reset_runs.svh $(SYNC_RTL)
+$(SYNC_SIM): $(BENCH_TB) $(BENCH_INC) $(BENCH_SOURCE)/tb/reset_runs.svh $(SYNC_RTL)
 	mkdir -p $(SYNC_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRESET_PROBES \
-	  --top-module demmin_tb -Itb -Irtl/lib --Mdir $(SYNC_BUILD)/obj -o Vdemmin_tb \
+	  --top-module demmin_tb -I$(BENCH_SOURCE)/tb -I$(BENCH_SOURCE)/rtl/lib --Mdir $(SYNC_BUILD)/obj -o Vdemmin_tb \
 	  $(BENCH_MODELS) $(SYNC_RTL) $(BENCH_TB) > $(SYNC_BUILD)/build.log 2>&1 || \
 	  { tail -n 20 $(SYNC_BUILD)/build.log; exit 1; }
 
@@ -138,7 +140,6 @@ endef
 
 .PHONY: bench-resets bench-resets-ci bench-resets-long bench-resets-build
 
-test: bench-resets-ci
 
 bench-resets-build:
 	$(MAKE) -j 2 $(RESET_SIM) $(SYNC_SIM)

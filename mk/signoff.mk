@@ -1,7 +1,7 @@
-# Full sign-off: both levels of release 1.0 from a clean checkout to GDS, then ECO 1 on release 1.0's
-# database (release 1.1), the sign-off command on each, our own checks on each, and the hand-off views of
-# release 1.1. Every step runs even when an earlier one failed, and the target fails at the end if any
-# did, so one run lists all the open work.
+# Full sign-off: the engine and release 1.2's top from a clean checkout to GDS, the sign-off command on
+# each, our own checks and their runs on broken inputs, and the hand-off views of release 1.2. Every step
+# runs even when an earlier one failed, and the target fails at the end if any did, so one run lists all
+# the open work. Release 1.0's top stays buildable (chip-build, signoff-chip) and is not part of it.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 HANDOFF := $(BUILD)/handoff
@@ -11,7 +11,7 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status.txt
 
 # Our own checks, each a make target of mk/own_*.mk or mk/gds.mk, and each one's run on a broken input,
-# which must fail
+# which must fail. These lists judge release 1.0's top; mk/release12.mk gives release 1.2's.
 OWN_CHECKS := scan-shift-engine scan-shift-chip reset-x slot-latency flat-timing insertion-delay \
 	tm2-spacing utilization chip-density
 OWN_CHECKS_FAIL := scan-shift-engine-fails scan-shift-chip-fails reset-x-fails slot-latency-fails \
@@ -24,31 +24,29 @@ signoff_step = if $(MAKE) --no-print-directory $(1); then echo "PASS $(1)" >> $(
 	else echo "FAIL $(1)" >> $(SIGNOFF_STATUS); fi
 
 # The engine's views come first, since the top is built on them. The engine's sign-off then runs beside
-# the top's build, the top's sign-off beside ECO 1's build, and ECO 1's sign-off beside our checks of
-# release 1.0 and the density deck on ECO 1's unfilled GDS, which takes about as long. Our own checks run
-# three at a time.
+# the top's build, and the top's sign-off beside the density deck on the unfilled GDS, which takes about
+# as long, and the checks that need no sign-off results. Flat timing and insertion delay read the top's
+# sign-off run, so they come after it. Our own checks run three at a time.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@: > $(SIGNOFF_STATUS)
 	@start=$$(date +%s); \
 	$(call signoff_step,engine-views); \
 	{ $(call signoff_step,signoff-engine-run); } & \
-	{ $(call signoff_step,chip-build); } & \
+	{ $(call signoff_step,release12-build); } & \
 	wait; \
-	{ $(call signoff_step,signoff-chip); } & \
-	{ $(call signoff_step,eco1-build); } & \
-	wait; \
-	{ $(call signoff_step,signoff-eco1); } & \
-	{ $(call signoff_step,eco1-chip-density-fails); } & \
-	{ for group in "scan-shift-engine scan-shift-chip reset-x" "slot-latency flat-timing insertion-delay" \
-	  "tm2-spacing utilization chip-density" "$(OWN_CHECKS_FAIL)"; do \
+	{ $(call signoff_step,signoff-release12); } & \
+	{ $(call signoff_step,release12-chip-density-fails); } & \
+	{ for group in "scan-shift-engine release12-scan-shift-chip release12-reset-x" \
+	  "release12-slot-latency release12-tm2-spacing release12-utilization" \
+	  "scan-shift-engine-fails release12-scan-shift-chip-fails release12-reset-x-fails" \
+	  "release12-slot-latency-fails release12-tm2-spacing-fails release12-utilization-fails" \
+	  "release12-chip-density"; do \
 	  for step in $$group; do { $(call signoff_step,$$step); } & done; wait; done; } & \
 	wait; \
-	for group in "eco1-scan-shift-chip eco1-reset-x eco1-slot-latency" "eco1-flat-timing eco1-insertion-delay" \
-	  "eco1-tm2-spacing eco1-utilization eco1-chip-density" \
-	  "$(filter-out eco1-chip-density-fails,$(ECO1_OWN_CHECKS_FAIL))"; do \
-	  for step in $$group; do { $(call signoff_step,$$step); } & done; wait; done; \
-	$(call signoff_step,eco1-handoff); \
+	for step in release12-flat-timing release12-insertion-delay release12-flat-timing-fails \
+	  release12-insertion-delay-fails; do { $(call signoff_step,$$step); } & done; wait; \
+	$(call signoff_step,release12-handoff); \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q '^FAIL' $(SIGNOFF_STATUS)
@@ -71,7 +69,7 @@ own-checks: $(OWN_CHECKS)
 own-checks-fails: $(OWN_CHECKS_FAIL)
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode.
-# The top's results and sign-off run are release 1.0's unless a caller names ECO 1's.
+# The top's results and sign-off run are release 1.0's unless a caller names release 1.2's.
 CHIP_VIEW_RESULTS ?= $(BUILD)/demmin_chip/results/ihp-sg13g2/demmin_chip/base
 HANDOFF_CHIP_SIGNOFF ?= $(SIGNOFF_OUT)/demmin_chip
 HANDOFF_CHIP_BUILD ?= chip-finish chip-sealed-gds

@@ -1,31 +1,29 @@
 # The README's test command, as CI runs it
 
 SIGNOFF_CI := $(BUILD)/signoff_ci
-CHIP_SYNTH_NETLIST = $(BUILD)/demmin_chip/results/ihp-sg13g2/demmin_chip/base/1_2_yosys.v
 
 .PHONY: test test-units test-signoff test-chip-early
 
 test: test-units test-signoff ci-flow test-chip-early
 
-test-units: model-test eco1-model-test ctx-unit frame-unit engine-unit
+test-units: model-test release12-model-test ctx-unit frame-unit engine-unit
 
-# Both levels of release 1.0 and the top of release 1.1 (ECO 1's patched copy) side by side: the lock, the
-# design description, the bench, its mutants and coverage
-test-signoff: eco1-source
+# The engine and release 1.2's top (the frozen RTL with the patches of ECO 1 and ECO 2) side by side: the
+# lock, the design description, the bench, its mutants and coverage
+test-signoff: release12-source
 	@mkdir -p $(SIGNOFF_CI)
 	@signoff run signoff/lzs_engine.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/lzs_engine \
 	  > $(SIGNOFF_CI)/lzs_engine.log 2>&1 & engine=$$!; \
-	signoff run signoff/demmin_chip.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/demmin_chip \
-	  > $(SIGNOFF_CI)/demmin_chip.log 2>&1 & chip=$$!; \
-	signoff run signoff/demmin_chip_eco1.toml --only lock,design,bench,mutants,coverage \
-	  --out $(SIGNOFF_CI)/demmin_chip-eco1 > $(SIGNOFF_CI)/demmin_chip-eco1.log 2>&1 & eco1=$$!; \
-	status=0; wait $$engine || status=1; wait $$chip || status=1; wait $$eco1 || status=1; \
-	cat $(SIGNOFF_CI)/lzs_engine.log $(SIGNOFF_CI)/demmin_chip.log $(SIGNOFF_CI)/demmin_chip-eco1.log; exit $$status
+	signoff run signoff/demmin_chip_release12.toml --only lock,design,bench,mutants,coverage \
+	  --out $(SIGNOFF_CI)/demmin_chip-release12 > $(SIGNOFF_CI)/demmin_chip-release12.log 2>&1 & chip=$$!; \
+	status=0; wait $$engine || status=1; wait $$chip || status=1; \
+	cat $(SIGNOFF_CI)/lzs_engine.log $(SIGNOFF_CI)/demmin_chip-release12.log; exit $$status
 
 # The top is judged early on its synthesized netlist
 test-chip-early: engine-views-placed
-	$(MAKE) chip-synth CHIP_ORFS_ARGS="ENGINE_VIEWS=$(ENGINE_PLACED_VIEWS) ENGINE_GDS="
-	signoff run signoff/demmin_chip.toml --early $(CHIP_SYNTH_NETLIST) --out $(SIGNOFF_CI)/demmin_chip_early
+	$(MAKE) release12-synth RELEASE12_ENGINE_ARGS="ENGINE_VIEWS=$(ENGINE_PLACED_VIEWS) ENGINE_GDS="
+	signoff run signoff/demmin_chip_release12.toml --early $(RELEASE12_RESULTS)/1_2_yosys.v \
+	  --out $(SIGNOFF_CI)/demmin_chip_early
 
 # CI places the engine but does not route it, so the top's early check reads views of the placed engine.
 ENGINE_PLACED_VIEWS := $(BUILD)/lzs_engine/views_placed
