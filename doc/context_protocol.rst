@@ -65,7 +65,8 @@ cleared (512 writes on port B) and its fill is set to zero.
 
 A frame is activated when its slot is ready, the engine is idle and the output buffer has room for its largest
 output. At activation the enable and the reset state are sampled once more from the live tag, and they decide the
-frame's mode.
+frame's mode. The table and the commit below give the models' order of tag updates. The RTL writes a compressed
+frame's sequence number at activation instead (see the departures at the end of this section).
 
 .. list-table::
    :header-rows: 1

@@ -284,3 +284,49 @@ ring read, and checked the clock, scan and frozen figures against release 1.0's 
      - As E4.
      - Run eco1-03, signed off with ``--record``, whose rows are in runs/signoff.csv, and the release run on its
        build (record 16 of 16).
+
+Review of release 1.2
+---------------------
+
+The two mends of release 1.2 (the specification's section Release 1.2) were reviewed against the interface document
+by a reviewer who had no part in them, by reading the patch cycle by cycle and with a pin-level bench of the
+reviewer's own on the release 1.1 and 1.2 RTL. That bench showed both faults on release 1.1 (19 frames lost to
+``RESET_FRAME``, 28 ``READ_DLCI`` results that no order gives) and neither on release 1.2, over frame-side and
+core-side resets aimed at the last input byte, the activation, the commit and ``frame_commit`` edges, and 215 reads
+during traffic. It found no fault in the RTL. The four rows below are faults in the documents, each fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - minor
+     - With the input buffer empty and ``fin_valid`` at 1, ``fin_ready`` is 0 for 20 cycles around a 16-cycle
+       frame-side reset (three edges before it and one after), while Frame input said it is 0 only during the reset.
+     - Frame input gives the 20 cycles and refers to section Resets.
+     - The reviewer's bench (fall at edge 2047, reset from 2050 to 2066, next byte at 2068).
+   * - M2
+     - minor
+     - With ``fout_ready`` held at 0 until both buffers are full, ``fin_ready`` is already 0 when ``RESET_FRAME``
+       begins and never falls, so a reset timed from the fall of ``fin_ready`` has no start.
+     - Resets, the integration notes and the specification time it from the reset's first edge, the last edge at
+       which a byte can be taken.
+     - Reading. Nothing is lost in that case, since no byte can be taken.
+   * - M3
+     - minor
+     - The Resets table kept frames whose last byte was taken before ``fin_ready`` fell, and the text below it kept
+       those taken up to the fall, which can be read as one edge apart.
+     - Both say "at or before the reset's first edge".
+     - test=frame_reset of the patched testbench, which reaches edges -1 and -2 against the first edge with
+       ``fin_ready`` at 0 and requires each such frame sent and counted.
+   * - M4
+     - minor
+     - The unit interfaces omitted ``frame_hold``, and the context protocol's activation table gave the models'
+       order of tag updates without pointing to the RTL's.
+     - ``frame_hold`` is listed with its test-mode behaviour, and the protocol points to its list of departures.
+     - Reading.

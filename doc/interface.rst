@@ -192,7 +192,8 @@ other address bits are carried through unchanged and not checked.
      - a ``fin_sof`` before the ``fin_eof``
      - the unfinished frame is dropped and counted as a runt, and the new frame starts
 
-``fin_ready`` is 0 while the frame side is in reset, and from ``rst_n`` until the chip is ready (register ``STATUS``).
+``fin_ready`` is 0 during a frame-side reset, from three edges before the frame-side logic is reset until one edge
+after it is released (section Resets), and from ``rst_n`` until the chip is ready (register ``STATUS``).
 Otherwise it is 1 while more than four bytes of the input buffer are free, and it can be 0 with four or fewer free. The
 input buffer holds 2,048 bytes and 16 frames, so one maximum frame always fits once the frames before it have been
 compressed. A frame is compressed only after its last byte has been taken.
@@ -535,8 +536,8 @@ Resets
    * - frame side
      - ``RESET_FRAME``
      - ``frame_clk`` logic: the input frame being received and the output frame being sent
-     - frames already in the buffers, and a frame whose last byte was taken before ``fin_ready`` fell
-     - 16 ``frame_clk`` cycles from the third edge after ``fin_ready`` falls, timed by the chip
+     - frames already in the buffers, and a frame whose last byte was taken at or before the reset's first edge
+     - 16 ``frame_clk`` cycles from the third edge after the reset's first edge, timed by the chip
    * - core side
      - ``RESET_CORE``
      - ``core_clk`` and ``mem_fb_clk`` logic: the frame being compressed, the loads and drains in progress
@@ -545,9 +546,10 @@ Resets
 
 Every reset asserts at once in all the logic it clears and is released through a synchronizer in each clock domain.
 The two soft resets also assert synchronously to each domain's clock, so no SRAM or memory write is cut half way. The
-frame-side reset first sets ``fin_ready`` to 0 and asserts at the third ``frame_clk`` edge after ``fin_ready`` falls,
-so every byte taken up to the fall is received, and a frame whose last byte it was is kept and counted in
-``RX_FRAMES``. ``fout`` keeps sending until the reset asserts.
+frame-side reset begins at a ``frame_clk`` edge, its first edge, after which ``fin_ready`` is 0. The frame-side logic is
+reset from the third edge after the first edge, for 16 cycles, and ``fin_ready`` can be 1 again one edge after the
+release. Every byte taken at the first edge or before is received, so a frame whose last byte it was is kept and
+counted in ``RX_FRAMES``. ``fout`` keeps sending until the logic is reset.
 
 After a frame-side reset, the output frame that was cut off is sent again in full, starting with ``fout_sof``; the
 framer must discard a frame that a new ``fout_sof`` interrupts. The input frame that was being received is lost and

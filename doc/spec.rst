@@ -337,8 +337,9 @@ memory is read again.
      - 16 ``frame_clk`` cycles, timed by the chip
      - This is several times the depth of the frame-side pipelines and of the synchronizers that report the reset to
        the core side. The committed pointers and their handshakes are on the hard reset and keep running. The reset
-       asserts at the third edge after ``fin_ready`` falls, because a last byte taken at the edge at which it falls
-       reaches the input buffer's committed pointer two edges later (byte register, then commit flop).
+       asserts at the third edge after the sequence's first edge, the last at which ``fin_ready`` can be 1, because a
+       last byte taken at that edge reaches the input buffer's committed pointer two edges later (byte register, then
+       commit flop).
    * - core side
      - 16 ``core_clk`` cycles and 16 ``mem_fb_clk`` cycles, timed by the chip
      - The 16 cycles cover the engine's 14-cycle lookahead-to-decision distance. The ``mem_fb_clk`` side starts its own
@@ -1230,7 +1231,8 @@ the sequencer in ``clock_reset`` asserted the soft reset at the first ``frame_cl
 cleared on its way to the buffer. It was never sent and never counted, although every byte had been accepted.
 
 The sequencer now holds ``fin_ready`` at 0 from its start (``frame_hold`` into ``frame_rx``) and asserts the reset at
-the third edge after ``fin_ready`` falls, when a frame completed by the last byte accepted has been committed. The
+the third edge after its first edge, the last edge at which a byte can be taken, when a frame completed by that byte
+has been committed. The
 reset then lasts 16 cycles, as before, so the sequence takes three ``frame_clk`` cycles longer in all (about 60 ns),
 and the ``STATUS`` bit of the frame side stays up for as much longer.
 

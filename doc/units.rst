@@ -73,6 +73,11 @@ domain's clock. The hard resets follow ``rst_n`` only; flops that must survive a
    * - ``frame_in_reset``, ``core_in_reset``
      - core_clk, to ``ring_if``
      - that side is in its soft reset
+   * - ``frame_hold``
+     - frame_clk, to ``frame_rx``
+     - a frame-side soft reset has begun: ``fin_ready`` goes to 0, three edges before ``frame_rst_n`` asserts. It is
+       not forced in test mode, where no soft reset can begin, but a shifted sequencer state can hold ``fin_ready``'s
+       input at 0 in capture
 
 Flops on a hard reset: the committed pointers of both buffers with their handshake registers, the slot tags, the
 core side of ``ring_if`` with its counters, and the sequencers in ``clock_reset``. Every other flop uses its domain's
