@@ -27,6 +27,20 @@ demmin_chip-eco1,setup_slack_ns,0.503837
 demmin_chip-eco1,synth_cells,12167
 demmin_chip-eco1,timed_endpoints,22363
 demmin_chip-eco1,wire_length_um,1.82631e+06
+demmin_chip-release12,bench_frame_cycles,3093
+demmin_chip-release12,cell_area_um2,341307
+demmin_chip-release12,core_area_um2,3.74562e+06
+demmin_chip-release12,die_area_um2,7.0756e+06
+demmin_chip-release12,excepted_endpoints,7014
+demmin_chip-release12,exceptions,24
+demmin_chip-release12,hold_slack_ns,0.040556
+demmin_chip-release12,max_delays_ns,10
+demmin_chip-release12,period_ns,10
+demmin_chip-release12,power_mw,124.993
+demmin_chip-release12,setup_slack_ns,0.450675
+demmin_chip-release12,synth_cells,12261
+demmin_chip-release12,timed_endpoints,22332
+demmin_chip-release12,wire_length_um,1.80913e+06
 lzs_engine,bench_frame_cycles,256
 lzs_engine,bench_workload_from_ns,18890
 lzs_engine,bench_workload_to_ns,264900
