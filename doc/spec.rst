@@ -1265,3 +1265,7 @@ The change reaches the frame-side reset sequencer, ``fin_ready`` and the tag log
 laid out again by its own flow and scripts, unchanged since release 1.0, on the patched copy (``make release12-build``).
 The engine is release 1.0's. Release 1.2 is signed off with signoff/demmin_chip_release12.toml (``name =
 "demmin_chip-release12"``), which includes the top's locked limits.
+
+In run release12-01 the top has 11,395 logic cells, 97 more than release 1.1, and the flow closed it as it closed
+release 1.0: setup +0.451 ns at the slow corner (a ``mem_dq`` enable at its pin), hold +0.041 ns at the fast corner,
+clock insertion at most 2.78 ns, and eight chains of 780 to 782 flops.

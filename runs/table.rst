@@ -316,3 +316,15 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean at every level)
      - 62.4%
+   * - release12-01
+     - demmin_chip (release 1.2)
+     - release 1.2: the top laid out again on the patched copy, SIGNOFF PASS (30 checks) with --record, every own
+       check and its run on a broken input; release 1.0's top rebuilt byte for byte in the same build
+     - 192
+     - 11,395 (top only, patched RTL; 29,174 with the engine)
+     - +0.451
+     - 0
+     - +0.041
+     - 0
+     - 0 (DRC clean)
+     - 62.5%

@@ -23,10 +23,14 @@ a frame could combine the sequence number from before the frame with a later com
 writes its sequence number and reset state to the slot tag in one step. The top is laid out again from the patched
 copy by the top's own flow and scripts, and the engine is release 1.0's (doc/spec.rst, section Release 1.2).
 
-RELEASE12_STATUS
+Release 1.2 is signed off on the build of run release12-01 (runs/release12-01.rst): `demmin_chip-release12`
+(signoff/demmin_chip_release12.toml) SIGNOFF PASS with 30 checks, its figures recorded in runs/signoff.csv, and
+`lzs_engine` SIGNOFF PASS (28 checks) on the same build. Every own check of the top ran on release 1.2's layout and
+passed, and each check's run on a broken input failed for the reason put in. The bench checks that ECO 2 adds fail
+on release 1.1's RTL and pass on release 1.2's. MAKE_SIGNOFF_06
 
 Release 1.0 (run make-signoff-04, both levels SIGNOFF PASS) stays buildable by `make chip-build` and `make
-signoff-chip`, and this build rebuilt its engine and top databases byte for byte (RELEASE10_CHECK). Release 1.1 was
+signoff-chip`, and this build rebuilt its engine and top databases byte for byte (engine c790f5660b91..., top 24fbbd61864a..., as in make-signoff-04). Release 1.1 was
 ECO 1 as a scripted stage on release 1.0's final database (run eco1-03, signed off as `demmin_chip-eco1`). Release 1.2
 no longer needs that stage, so eco/eco1/layout.tcl, eco/eco1/eco1.mk, eco/eco1/eco1_checks.mk and
 signoff/demmin_chip_eco1.toml stay in the tree outside the build and CI, and run as they stand at commit fd0ac4f.
@@ -34,11 +38,43 @@ signoff/demmin_chip_eco1.toml stay in the tree outside the build and CI, and run
 The table gives release 1.2's figures, from run release12-01 (the top) and this build's engine, which is release
 1.0's database, unless the row names another run.
 
-RELEASE12_TABLE
+| Target (specification) | Measured | Run |
+|---|---|---|
+| DS3 with a DLCI change on every 180-byte frame: 3,218 core cycles or less between output frames | 3,093 cycles | bench run test=workload |
+| 100 MHz at the slow corner, setup met in every mode (engine) | func +0.209 ns, TNS 0 | engine sign-off (release 1.0's database) |
+| Hold met at every corner (engine) | +0.047 ns | engine sign-off |
+| 100 MHz at the slow corner, setup met in every mode (top) | func +0.451 ns (`mem_dq[8]`'s enable at its pin); shift and capture +3.197 ns; flat func +0.339 ns | release12-01 |
+| Hold met at every corner (top) | +0.041 ns (func, shift and capture at fast), +0.124 ns at slow | release12-01 |
+| SRAM setup 3.5 ns and hold 1.0 ns at every memory pin, `mem_clk` at 13 pF, data lines at 9 pF and 4 pF | slow +0.451 and +0.519 ns, fast +0.990 and +1.838 ns | release12-01 |
+| Clock pin slew 150 ps at typical, port registers within 0.5 ns of their clock's mean | sign-off's clock check passes (24 of 24), clock pin slew 89 ps | release12-01 |
+| Insertion delay 3.5 ns or less, pad to every flop and SRAM clock pin, core and frame domains | core_clk 1.504 to 2.781 ns, frame_clk 1.339 to 2.062 ns at slow | make release12-insertion-delay in release12-01 |
+| Four-cycle slot latency at every slot | address to data at the engine's ports in 2 edges at slots 0, 1, 2 (cycles 3 and 4 are inside the engine) | make release12-slot-latency in release12-01 |
+| Static IR drop within 3% (2% top, 1% engine) | engine 0.099%, top 0.340% (125.0 mW, 72.1 mW of it in the pads and 36.8 mW in the engine at its own full-rate workload) | release12-01 |
+| DRC and LVS clean, seal ring and fill, density | engine clean; top DRC clean on the sealed GDS (main rules and density), LVS clean, density clean (make release12-chip-density) | release12-01 |
+| Full scan in 8 balanced chains on the frame data pins, within 10% | 780 to 782 flops, 0.3% apart | make release12-scan-shift-chip in release12-01 |
+| No control output unknown after reset (four-state simulation) | none of 8 outputs and the dq enables X or Z in 12 us after rst_n | make release12-reset-x in release12-01 |
+| No completed frame lost to a frame-side reset; `READ_DLCI` during a frame returns the state before or after its activation | the two bench checks of ECO 2 pass on release 1.2 (and fail on release 1.1's RTL), on RTL and both netlists | release12-01 (bench, gatesim) |
+| About 30,000 logic cells (buffers and ties aside), WINDOW_BYTES 64 to 192 | 29,174 at W = 192 (engine 17,779, top 11,395): about 800 short at the bound | release12-01 |
+| Mutants caught: 26 of 30 and 14 of 20 | engine 29 of 30 and 17 of 20 with its own bench alone; chip 27 of 30 and 18 of 20 | engine sign-off, release12-01 |
+| Lines and branches covered: 90% | engine 99.5% and 99.6%; chip 98.9% and 97.7% | engine sign-off, release12-01 |
 
 ## Open items
 
-RELEASE12_OPEN
+- No bench run reads `EXPANDED_FRAMES` above 265, so bits 9 to 15 of its read path and its wrap are covered only by
+  equivalence and the sign-off's proof against the RTL. A read path that returned only bits 8 to 0 at 0x00A passes every
+  run.
+- Hold at the fast corner is the thinnest margin (+0.041 ns), as in every earlier layout. The timing ECO repairs hold
+  to a margin of its own and leaves no path short.
+- The top's power counts the engine at its own full-rate workload (36.4 mW), which overstates the chip at its own
+  throughput, where the engine's share was 13.8 mW (runs/engine-bench-01.rst).
+- The scan lockup latches open on the falling clock edge and are not held to the insertion limit, which is set for flop
+  and SRAM clock pins. They work only in the test modes, whose timing sign-off meets.
+- The reset sweep of the bench (test=sweep_frame_reset) excuses a lost frame whenever no input commit was seen inside
+  the chip, so it passed on release 1.1 despite the lost frame. The frame_reset run now judges that case at the pins.
+- The Murphi models still advance the sequence number at the commit. The RTL's order is listed among its departures
+  in the context protocol and carried by the chip bench.
+- The kit's extra DRC rules are not run by sign-off for designs over 10,000 cells.
+- The planned size is about 800 logic cells above what the design reaches at the largest accepted window.
 
 ## Using it
 
@@ -55,7 +91,7 @@ It runs the Python reference model's tests (also on release 1.2's patched copy),
 --only lock,design,bench,mutants,coverage` on the engine and on release 1.2's top (`demmin_chip-release12`), the
 engine's flow through placement with its floorplan and constraint checks and `signoff run --early`, release 1.2's
 synthesis with `signoff run --early` on its netlist, and the short reset and crossing runs of the bench on release
-1.2's copy. CI_TIME
+1.2's copy. On a clean clone with an empty HOME it took 9.1 minutes here at commit e9fa8f8, while a flow ran beside it.
 
 `make signoff` rebuilds the engine and release 1.2's top from a clean checkout to GDS (the top with seal ring and
 fill), runs the sign-off command on both, our own checks on release 1.2 with each check's run on a broken input, and
