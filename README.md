@@ -27,7 +27,7 @@ Release 1.2 is signed off on the build of run release12-01 (runs/release12-01.rs
 (signoff/demmin_chip_release12.toml) SIGNOFF PASS with 30 checks, its figures recorded in runs/signoff.csv, and
 `lzs_engine` SIGNOFF PASS (28 checks) on the same build. Every own check of the top ran on release 1.2's layout and
 passed, and each check's run on a broken input failed for the reason put in. The bench checks that ECO 2 adds fail
-on release 1.1's RTL and pass on release 1.2's. MAKE_SIGNOFF_06
+on release 1.1's RTL and pass on release 1.2's. No single `make signoff` call from a clean checkout has been recorded for release 1.2 yet.
 
 Release 1.0 (run make-signoff-04, both levels SIGNOFF PASS) stays buildable by `make chip-build` and `make
 signoff-chip`, and this build rebuilt its engine and top databases byte for byte (engine c790f5660b91..., top 24fbbd61864a..., as in make-signoff-04). Release 1.1 was
@@ -98,7 +98,7 @@ fill), runs the sign-off command on both, our own checks on release 1.2 with eac
 writes the hand-off views of release 1.2 (GDS, LEF, Liberty per corner, netlist, sign-off's SPEF per corner and the SDC
 of each mode, with a manifest of checksums) to `build/handoff/`. The engine's sign-off runs beside the top's build,
 and the top's sign-off beside the density deck on the unfilled GDS and the checks that need no sign-off results. It
-prints one PASS or FAIL line for each step. SIGNOFF_TIME Other targets:
+prints one PASS or FAIL line for each step. In run release12-01 the top of release 1.2 took 27 minutes from synthesis to its final database at 8 threads and its sign-off 21 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
