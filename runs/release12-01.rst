@@ -144,4 +144,16 @@ Not run or not met
 ------------------
 
 - The kit's extra DRC rules were not run, because sign-off runs them only for designs under 10,000 cells.
-- ``signoff run --release`` was not run on this build; the clean run make-signoff-06 follows.
+
+Release run
+-----------
+
+``signoff run signoff/demmin_chip_release12.toml --release`` on this build, after the figures were committed:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  lvs          27 of 27 items passed, 1480 s
+   PASS  drc          3 of 3 items passed, 1518 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS demmin_chip-release12: 31 passed; not applicable: frozen, rebuilt, faults
