@@ -221,9 +221,9 @@ and waits for ``READY``.
      - 1 us low at least, every clock running
      - directory clear and read calibration, ``READY`` about 10.3 us after the release
    * - ``RESET_FRAME``
-     - 16 ``frame_clk`` cycles, from the third edge after ``fin_ready`` is last 1
+     - 16 ``frame_clk`` cycles, from the third edge after the reset's first edge, after which ``fin_ready`` is 0
      - the output frame that was cut off is sent again in full, and the input frame that was being received is lost;
-       a frame whose last byte was taken at the last edge with ``fin_ready`` at 1, or before, is kept
+       a frame whose last byte was taken at the reset's first edge or before is kept
    * - ``RESET_CORE``
      - 16 ``core_clk`` and 16 ``mem_fb_clk`` cycles
      - read calibration (about 45 core cycles), then ``READY``; every DLCI held on the chip answers its next frame
