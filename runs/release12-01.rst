@@ -157,3 +157,5 @@ Release run
    PASS  drc          3 of 3 items passed, 1518 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS demmin_chip-release12: 31 passed; not applicable: frozen, rebuilt, faults
+
+The engine's release run on the same build passed too (``SIGNOFF PASS lzs_engine: 28 passed``).

@@ -28,7 +28,7 @@ Release 1.2 is signed off on the build of run release12-01 (runs/release12-01.rs
 `lzs_engine` SIGNOFF PASS (28 checks) on the same build. Every own check of the top ran on release 1.2's layout and
 passed, and each check's run on a broken input failed for the reason put in. The bench checks that ECO 2 adds fail
 on release 1.1's RTL and pass on release 1.2's. `signoff run --release` then passed on `demmin_chip-release12` on
-that build (31 checks, record 16 of 16). No single `make signoff` call from a clean checkout has been recorded for release 1.2 yet.
+that build (31 checks, record 16 of 16) and on `lzs_engine` (28 checks). No single `make signoff` call from a clean checkout has been recorded for release 1.2 yet.
 
 Release 1.0 (run make-signoff-04, both levels SIGNOFF PASS) stays buildable by `make chip-build` and `make
 signoff-chip`, and this build rebuilt its engine and top databases byte for byte (engine c790f5660b91..., top 24fbbd61864a..., as in make-signoff-04). Release 1.1 was
