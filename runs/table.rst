@@ -328,3 +328,15 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean)
      - 62.5%
+   * - make-signoff-06
+     - lzs_engine and demmin_chip (release 1.2)
+     - release 1.2: make signoff in one call at commit 3f49bfd, the top's database of release12-01 rebuilt byte for
+       byte, SIGNOFF PASS at both levels, every own check
+     - 192
+     - 29,174 (engine 17,779, top 11,395)
+     - engine +0.209; top +0.451
+     - 0
+     - engine +0.047; top +0.041
+     - 0
+     - 0 (DRC clean at every level)
+     - 62.5%

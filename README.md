@@ -28,7 +28,10 @@ Release 1.2 is signed off on the build of run release12-01 (runs/release12-01.rs
 `lzs_engine` SIGNOFF PASS (28 checks) on the same build. Every own check of the top ran on release 1.2's layout and
 passed, and each check's run on a broken input failed for the reason put in. The bench checks that ECO 2 adds fail
 on release 1.1's RTL and pass on release 1.2's. `signoff run --release` then passed on `demmin_chip-release12` on
-that build (31 checks, record 16 of 16) and on `lzs_engine` (28 checks). No single `make signoff` call from a clean checkout has been recorded for release 1.2 yet.
+that build (31 checks, record 16 of 16) and on `lzs_engine` (28 checks). One `make signoff` call from a clean checkout of commit 3f49bfd (run make-signoff-06, 70 minutes,
+runs/make-signoff-06.rst) then built and signed off both levels, every step passing (engine 27 checks, release 1.2's
+top 30, each with its record), rebuilt the top's final database of release12-01 byte for byte, and wrote the
+hand-off views of release 1.2.
 
 Release 1.0 (run make-signoff-04, both levels SIGNOFF PASS) stays buildable by `make chip-build` and `make
 signoff-chip`, and this build rebuilt its engine and top databases byte for byte (engine c790f5660b91..., top 24fbbd61864a..., as in make-signoff-04). Release 1.1 was
@@ -99,7 +102,9 @@ fill), runs the sign-off command on both, our own checks on release 1.2 with eac
 writes the hand-off views of release 1.2 (GDS, LEF, Liberty per corner, netlist, sign-off's SPEF per corner and the SDC
 of each mode, with a manifest of checksums) to `build/handoff/`. The engine's sign-off runs beside the top's build,
 and the top's sign-off beside the density deck on the unfilled GDS and the checks that need no sign-off results. It
-prints one PASS or FAIL line for each step. In run release12-01 the top of release 1.2 took 27 minutes from synthesis to its final database at 8 threads and its sign-off 21 minutes. Other targets:
+prints one PASS or FAIL line for each step. Run make-signoff-06 took 70 minutes in one call from a clean checkout at 8 threads: the engine's flow 21
+minutes (its sign-off then ran beside the top's build), the top's flow 26 minutes from synthesis to the sealed GDS (9
+of them in routing and 8 in the timing ECO), and the top's sign-off, beside our checks, about 21 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
