@@ -28,19 +28,21 @@ Release 1.2 is signed off on the build of run release12-01 (runs/release12-01.rs
 `lzs_engine` SIGNOFF PASS (28 checks) on the same build. Every own check of the top ran on release 1.2's layout and
 passed, and each check's run on a broken input failed for the reason put in. The bench checks that ECO 2 adds fail
 on release 1.1's RTL and pass on release 1.2's. `signoff run --release` then passed on `demmin_chip-release12` on
-that build (31 checks, record 16 of 16) and on `lzs_engine` (28 checks). One `make signoff` call from a clean checkout of commit 3f49bfd (run make-signoff-06, 70 minutes,
-runs/make-signoff-06.rst) then built and signed off both levels, every step passing (engine 27 checks, release 1.2's
+that build (31 checks, record 16 of 16) and on `lzs_engine` (28 checks). One `make signoff` call from a clean
+checkout of commit 3f49bfd (run make-signoff-06, 70 minutes, runs/make-signoff-06.rst) then built and signed off both levels, every step passing (engine 27 checks, release 1.2's
 top 30, each with its record), rebuilt the top's final database of release12-01 byte for byte, and wrote the
 hand-off views of release 1.2.
 
 Release 1.0 (run make-signoff-04, both levels SIGNOFF PASS) stays buildable by `make chip-build` and `make
-signoff-chip`, and this build rebuilt its engine and top databases byte for byte (engine c790f5660b91..., top 24fbbd61864a..., as in make-signoff-04). Release 1.1 was
-ECO 1 as a scripted stage on release 1.0's final database (run eco1-03, signed off as `demmin_chip-eco1`). Release 1.2
+signoff-chip`. The build of run release12-01 rebuilt its engine and top databases byte for byte (engine
+c790f5660b91..., top 24fbbd61864a..., as in make-signoff-04) after the comment changes in the locked RTL and the func
+SDC. Release 1.1 was ECO 1 as a scripted stage on release 1.0's final database (run eco1-03, signed off as `demmin_chip-eco1`). Release 1.2
 no longer needs that stage, so eco/eco1/layout.tcl, eco/eco1/eco1.mk, eco/eco1/eco1_checks.mk and
 signoff/demmin_chip_eco1.toml stay in the tree outside the build and CI, and run as they stand at commit fd0ac4f.
 
-The table gives release 1.2's figures, from run release12-01 (the top) and this build's engine, which is release
-1.0's database, unless the row names another run.
+The table gives release 1.2's figures, from run release12-01 (the top) and the engine's sign-off on the same build,
+which is release 1.0's engine database, unless the row names another run. make-signoff-06 built the same databases,
+and its sign-off matched those figures (record 16 of 16).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
