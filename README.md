@@ -97,7 +97,7 @@ It runs the Python reference model's tests (also on release 1.2's patched copy),
 --only lock,design,bench,mutants,coverage` on the engine and on release 1.2's top (`demmin_chip-release12`), the
 engine's flow through placement with its floorplan and constraint checks and `signoff run --early`, release 1.2's
 synthesis with `signoff run --early` on its netlist, and the short reset and crossing runs of the bench on release
-1.2's copy. On a clean clone with an empty HOME it took 9.1 minutes here at commit e9fa8f8, while a flow ran beside it.
+1.2's copy. On a clean clone with an empty HOME it took 11.2 minutes here at commit b374278, while sign-off runs went on beside it.
 
 `make signoff` rebuilds the engine and release 1.2's top from a clean checkout to GDS (the top with seal ring and
 fill), runs the sign-off command on both, our own checks on release 1.2 with each check's run on a broken input, and
