@@ -30,6 +30,19 @@ its bytes; the two were not compared shape by shape. The own checks gave the fig
 to 782 flops, insertion delay 1.504 to 2.781 ns for core_clk at slow, flat func setup +0.339 ns and hold +0.124 ns at
 slow.
 
+Release runs
+------------
+
+``signoff run --release`` on this run's own build, in the clone, passed at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS lzs_engine: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS demmin_chip-release12: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The top's release run compared its figures with runs/signoff.csv (record 16 of 16). In the working checkout, where the
+lock applies, the same release runs passed on the build of release12-01 with 31 and 28 checks.
+
 Not run or not met
 ------------------
 

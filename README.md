@@ -31,7 +31,7 @@ on release 1.1's RTL and pass on release 1.2's. `signoff run --release` then pas
 that build (31 checks, record 16 of 16) and on `lzs_engine` (28 checks). One `make signoff` call from a clean
 checkout of commit 3f49bfd (run make-signoff-06, 70 minutes, runs/make-signoff-06.rst) then built and signed off both levels, every step passing (engine 27 checks, release 1.2's
 top 30, each with its record), rebuilt the top's final database of release12-01 byte for byte, and wrote the
-hand-off views of release 1.2.
+hand-off views of release 1.2. `signoff run --release` passed at both levels on that build as well.
 
 Release 1.0 (run make-signoff-04, both levels SIGNOFF PASS) stays buildable by `make chip-build` and `make
 signoff-chip`. The build of run release12-01 rebuilt its engine and top databases byte for byte (engine
