@@ -1225,38 +1225,23 @@ A frame lost to RESET_FRAME
 
 A byte taken from ``fin`` reaches the input buffer's committed pointer two ``frame_clk`` edges later: ``frame_rx``
 registers the byte, then sets its commit flop, and ``in_buffer`` moves the committed pointer on the next edge. The byte
-register and the commit flop are on the frame-side soft reset, the committed pointer on the hard reset. In release 1.1
-the sequencer in ``clock_reset`` asserted the soft reset at the first ``frame_clk`` edge after its start, and
-``fin_ready`` stayed 1 up to that edge, so a frame whose last byte was taken at that edge or one edge before it was
-cleared on its way to the buffer. It was never sent and never counted, although every byte had been accepted.
+register and the commit flop are on the frame-side soft reset, the committed pointer on the hard reset. The sequencer
+in ``clock_reset`` holds ``fin_ready`` at 0 through ``frame_hold`` into ``frame_rx`` and asserts the reset at the edge
+that the table in section Resets gives, so that a frame whose last byte was taken is committed before the reset.
 
-The sequencer now holds ``fin_ready`` at 0 from its start (``frame_hold`` into ``frame_rx``) and asserts the reset at
-the third edge after its first edge, the last edge at which a byte can be taken, when a frame completed by that byte
-has been committed. The
-reset then lasts 16 cycles, as before, so the sequence takes three ``frame_clk`` cycles longer in all (about 60 ns),
-and the ``STATUS`` bit of the frame side stays up for as much longer.
-
-The other soft resets have no such gap. ``frame_tx`` commits an output frame in the edge at which its last byte is
-taken, straight into the hard-reset pointer of ``out_buffer`` and the event toggle of ``ring_if``. On the core side the
-context manager writes the frame's history position into the slot tag (hard reset) at the commit edge and pulses
-``frame_commit`` (soft reset), which both buffers take one edge later. A core-side reset that asserts in between leaves
-the frame uncommitted in both buffers, so it is compressed again from its start; the tag's newer position does no
-harm, because the same reset gives every resident DLCI a resynchronization and the frame starts from an empty history.
+The other soft resets cannot lose an accepted frame. ``frame_tx`` commits an output frame in the edge at which its last
+byte is taken, straight into the hard-reset pointer of ``out_buffer`` and the event toggle of ``ring_if``. On the core
+side the context manager writes the frame's history position into the slot tag (hard reset) at the commit edge and
+pulses ``frame_commit`` (soft reset), which both buffers take one edge later. A core-side reset that asserts in between
+leaves the frame uncommitted in both buffers, so it is compressed again from its start; the tag's newer position does
+no harm, because the same reset gives every resident DLCI a resynchronization and the frame starts from an empty
+history.
 
 READ_DLCI during a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 a compressed frame's activation took the sequence number and the reset state from the slot tag, but
-the tag was advanced and its consumed reset bits cleared only at the frame's commit, while ``ENABLE``, ``DISABLE`` and
-``RESET_REQ`` change the tag at once. A ``READ_DLCI`` between a later command and the commit returned the command's bits
-with the sequence number from before the frame: ``ENABLE`` loaded during a frame sent with sequence number 1 read
-0xA001, a state that no order of the frame and the command gives. The frames themselves came out right.
-
-The activation now writes the frame's changes to the tag in one step: the sequence number becomes the frame's own plus
-one, and both reset bits are cleared. The commit writes only the write position and the wrapped flag, which depend on
-the bytes that the engine has written. A command during the frame therefore acts on the state after the activation,
-the same example reads 0xA002, and the bookkeeping that kept a command's request from being cleared at the commit
-(``ack_request``, ``ack_resync``, ``frame_seq``) is gone.
+Section Context slots gives what a compressed frame's activation and its commit write to the slot tag, and what a
+``READ_DLCI`` between the two returns.
 
 Layout
 ~~~~~~
