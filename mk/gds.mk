@@ -15,14 +15,15 @@ SHA ?= sha256sum
 GDS_CORNER_WINDOW := 0,0,400,400
 GDS_CORNER_BAND := 60
 
-# Level template: $(1) target prefix, $(2) unsealed GDS, $(3) sealed GDS, $(4) work folder
+# Level template: $(1) target prefix, $(2) unsealed GDS, $(3) sealed GDS, $(4) work folder, $(5) further
+# arguments of seal_fill.py
 define gds_level
 $(1)-sealed-gds: $(3)
 
 $(4)/inputs.hash: gds-force
 	@mkdir -p $$(@D)
 	@test -f $(2) || { echo "$(1)-sealed-gds: $(2) does not exist yet"; exit 1; }
-	@$$(SHA) $(2) $$(GDS_SCRIPTS)/seal_fill.py | sed 's| .*/| |' > $$@.new
+	@{ $$(SHA) $(2) $$(GDS_SCRIPTS)/seal_fill.py | sed 's| .*/| |'; $(if $(5),echo "$(5)";) } > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || { mv $$@.new $$@; echo "$(1)-sealed-gds: inputs changed"; }
 
 $(4)/gds.hash: gds-force
@@ -38,7 +39,7 @@ $(3): $(4)/inputs.hash
 	$$(KIT_SEALRING) -rd width=$$$${size% *} -rd height=$$$${size#* } -rd output=$(4)/sealring.gds \
 	  > $(4)/sealring.log 2>&1 && \
 	$$(PYTHON_EXE) $$(GDS_SCRIPTS)/seal_fill.py --input $(2) --seal $(4)/sealring.gds --output $(4)/sealed.gds \
-	  --threads $$(GDS_THREADS) --summary $(4)/fill.json > $(4)/seal_fill.log 2>&1 || \
+	  --threads $$(GDS_THREADS) --summary $(4)/fill.json $(5) > $(4)/seal_fill.log 2>&1 || \
 	  { tail -20 $(4)/sealring.log $(4)/seal_fill.log; rm -f $(4)/sealed.gds; exit 1; }; \
 	mv $(4)/sealed.gds $$@; \
 	grep -E '% of the die' $(4)/seal_fill.log; \

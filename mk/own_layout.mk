@@ -175,3 +175,53 @@ utilization-fails:
 	$(call util_run,$(UTIL_OUT)/chip_oblong.odb,ring,$$log) > /dev/null; \
 	$(call own_layout_rejected,$$log,^problem: core is .* not square); \
 	echo "utilization-fails: the oversized and the oblong core were rejected"
+
+# Antenna ratios on the GDS
+# The stricter copy of the kit's antenna deck reads the sealed GDS with the wire and gates inside the
+# SRAMs and the engine, which check_antennas does not see. It takes half an hour or more on the chip.
+ANTENNA_GDS ?= $(CHIP_RESULTS)/6_final_sealed.gds
+ANTENNA_OUT = $(OWN_LAYOUT)/antenna_gds
+# A gate up to a ratio of 220 may stand, since this copy counts more than the kit's own deck, which passes
+# them. Each one is printed.
+ANTENNA_CHECK = $(PYTHON_EXE) $(ROOT)/scripts/antenna/antenna_gds.py --stand 220
+
+.PHONY: antenna-gds antenna-gds-fails
+
+antenna-gds:
+	@$(ANTENNA_CHECK) $(ANTENNA_GDS) --top demmin_chip --out $(ANTENNA_OUT)/demmin_chip
+
+# An inverter with 100 um of Metal2 on its input must fail, and the same with a diode on the wire must pass.
+antenna-gds-fails:
+	@mkdir -p $(ANTENNA_OUT)
+	@$(PYTHON_EXE) $(ROOT)/tests/cases/antenna_wire.py $(ANTENNA_OUT)/bare.gds $(ANTENNA_OUT)/diode.gds
+	@log=$(ANTENNA_OUT)/bare.log; \
+	$(ANTENNA_CHECK) $(ANTENNA_OUT)/bare.gds --top antenna_wire --out $(ANTENNA_OUT)/bare > $$log 2>&1; \
+	$(call own_layout_rejected,$$log,^FAIL antenna_gds antenna_wire: 2 gates over the limit .*Ant.b_Metal2)
+	@$(ANTENNA_CHECK) $(ANTENNA_OUT)/diode.gds --top antenna_wire --out $(ANTENNA_OUT)/diode || \
+	  { echo "the check rejected the wire with a diode"; exit 1; }
+	@echo "antenna-gds-fails: the wire without a diode was rejected"
+
+# The kit's main and extra rules over the whole die, in windows
+# Pad.fR is a recommended rule (metal leaving a pad opening over 7 um at least). The kit's pad cells
+# meet their bond pad with a pin strip 3 um long, so every pad shows it in the top cell, where the two
+# cells join. Its markers are listed and fail nothing.
+DRC_GDS ?= $(CHIP_RESULTS)/6_final_sealed.gds
+DRC_OUT = $(OWN_LAYOUT)/drc_windows
+DRC_JOBS ?= 8
+DRC_WINDOWS = $(PYTHON_EXE) $(ROOT)/scripts/gds/drc_windows.py --jobs $(DRC_JOBS) \
+	--listed 'Pad.fR_*=recommended 7 um metal exit from a bond pad, which the pad cells give as a 3 um pin strip'
+
+.PHONY: drc-windows drc-windows-fails
+
+drc-windows:
+	@$(DRC_WINDOWS) $(DRC_GDS) --top demmin_chip --out $(DRC_OUT)/demmin_chip
+
+# Two Metal2 fill squares too close corner to corner and a TopVia2 of the wrong width must both be found.
+drc-windows-fails:
+	@mkdir -p $(DRC_OUT)
+	@$(PYTHON_EXE) $(ROOT)/tests/cases/drc_faults.py $(DRC_OUT)/drc_faults.gds
+	@log=$(DRC_OUT)/drc_faults.log; \
+	$(DRC_WINDOWS) $(DRC_OUT)/drc_faults.gds --top drc_faults --out $(DRC_OUT)/drc_faults > $$log 2>&1; \
+	$(call own_layout_rejected,$$log,problem: own +M2Fil.b ); \
+	$(call own_layout_rejected,$$log,problem: own +TV2.a ); \
+	echo "drc-windows-fails: the fill squares and the via were rejected"

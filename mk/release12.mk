@@ -74,52 +74,7 @@ release12-model-test: release12-source
 	cd $(RELEASE12_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest discover -s model/tests -t . -q
 
 # Own checks
-# Each target runs release 1.0's check in a make of its own, pointed at release 1.2's results and writing
-# under build/release12/own. The engine is release 1.0's, so its netlist, chain report and sign-off run stay.
-RELEASE12_OWN := $(RELEASE12_BUILD)/own
-RELEASE12_DESIGN := $(ROOT)/designs/demmin_chip_release12.json
-RELEASE12_SIGNOFF := $(BUILD)/signoff/demmin_chip-release12
-
-RELEASE12_OWN_CHECKS := release12-scan-shift-chip release12-reset-x release12-slot-latency release12-flat-timing \
-	release12-insertion-delay release12-tm2-spacing release12-utilization release12-chip-density
-RELEASE12_OWN_CHECKS_FAIL := release12-scan-shift-chip-fails release12-reset-x-fails release12-slot-latency-fails \
-	release12-flat-timing-fails release12-insertion-delay-fails release12-tm2-spacing-fails \
-	release12-utilization-fails release12-chip-density-fails
-
-.PHONY: release12-own-checks release12-own-checks-fails $(RELEASE12_OWN_CHECKS) $(RELEASE12_OWN_CHECKS_FAIL)
-release12-own-checks: $(RELEASE12_OWN_CHECKS)
-
-release12-own-checks-fails: $(RELEASE12_OWN_CHECKS_FAIL)
-
-RELEASE12_SIM = $(MAKE) --no-print-directory OWN_SIM=$(RELEASE12_OWN)/sim \
-	SCAN_CHIP_NETLIST=$(RELEASE12_RESULTS)/6_final.v SCAN_CHIP_CHAINS=$(RELEASE12_REPORTS)/scan_chains.txt \
-	RESET_X='$(RESET_X) --design $(RELEASE12_DESIGN)' SLOT_LATENCY='$(SLOT_LATENCY) --design $(RELEASE12_DESIGN)'
-
-release12-scan-shift-chip release12-scan-shift-chip-fails release12-reset-x release12-reset-x-fails \
-release12-slot-latency release12-slot-latency-fails: release12-source
-	+@$(RELEASE12_SIM) $(patsubst release12-%,%,$@)
-
-# TM2.bR spacing reads the sealed GDS as release12-sealed-gds left it and does not seal again, since a
-# second seal beside release12-chip-density's would race on its hash files.
-RELEASE12_LAYOUT = $(MAKE) --no-print-directory OWN_LAYOUT=$(RELEASE12_OWN)/layout FLAT_DESIGN=chip \
-	FLAT_CHIP_RUN=$(RELEASE12_SIGNOFF) TM2_GDS=$(RELEASE12_RESULTS)/6_final_sealed.gds \
-	UTIL_CHIP_ODB=$(RELEASE12_RESULTS)/6_final.odb UTIL_CASE_CHIP_ODB=$(RELEASE12_RESULTS)/3_place.odb
-
-release12-flat-timing release12-flat-timing-fails release12-insertion-delay release12-insertion-delay-fails \
-release12-tm2-spacing release12-tm2-spacing-fails release12-utilization release12-utilization-fails:
-	+@$(RELEASE12_LAYOUT) $(patsubst release12-%,%,$@)
-
-release12-chip-density: release12-density
-
-# The flow's GDS, before seal ring and fill, must break the density rules.
-release12-chip-density-fails: $(RELEASE12_GDS_WORK)/density_before.done
-	@log=$(RELEASE12_GDS_WORK)/density_before_report.log; \
-	$(PYTHON_EXE) $(GDS_SCRIPTS)/density_report.py --log $$(ls $(RELEASE12_GDS_WORK)/density_before/*_density.log) \
-	  --report $$(ls $(RELEASE12_GDS_WORK)/density_before/*_density.lyrdb) > $$log 2>&1 && \
-	  { echo "the density check passed a GDS without fill"; exit 1; }; \
-	grep -E '^marker ' $$log; \
-	$(call own_layout_rejected,$$log,^density: [1-9][0-9]* markers); \
-	echo "release12-chip-density-fails: the GDS without fill was rejected"
+$(eval $(call release_checks,release12,RELEASE12,$(ROOT)/designs/demmin_chip_release12.json))
 
 # Documents generated from release 1.2's layout: the pad list, the floorplan record and the layout picture
 RELEASE12_RUN ?= release12-01

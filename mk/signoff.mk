@@ -1,7 +1,7 @@
-# Full sign-off: the engine and release 1.2's top from a clean checkout to GDS, the sign-off command on
-# each, our own checks and their runs on broken inputs, and the hand-off views of release 1.2. Every step
+# Full sign-off: the engine and release 1.3's top from a clean checkout to GDS, the sign-off command on
+# each, our own checks and their runs on broken inputs, and the hand-off views of release 1.3. Every step
 # runs even when an earlier one failed, and the target fails at the end if any did, so one run lists all
-# the open work. Release 1.0's top stays buildable (chip-build, signoff-chip) and is not part of it.
+# the open work. Releases 1.0 and 1.2 stay buildable (chip-build, release12-build) and are not part of it.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 HANDOFF := $(BUILD)/handoff
@@ -11,7 +11,7 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SIGNOFF_STATUS := $(SIGNOFF_OUT)/status.txt
 
 # Our own checks, each a make target of mk/own_*.mk or mk/gds.mk, and each one's run on a broken input,
-# which must fail. These lists judge release 1.0's top; mk/release12.mk gives release 1.2's.
+# which must fail. These lists judge release 1.0's top; mk/release.mk gives those of a later release.
 OWN_CHECKS := scan-shift-engine scan-shift-chip reset-x slot-latency flat-timing insertion-delay \
 	tm2-spacing utilization chip-density
 OWN_CHECKS_FAIL := scan-shift-engine-fails scan-shift-chip-fails reset-x-fails slot-latency-fails \
@@ -24,29 +24,31 @@ signoff_step = if $(MAKE) --no-print-directory $(1); then echo "PASS $(1)" >> $(
 	else echo "FAIL $(1)" >> $(SIGNOFF_STATUS); fi
 
 # The engine's views come first, since the top is built on them. The engine's sign-off then runs beside
-# the top's build, and the top's sign-off beside the density deck on the unfilled GDS, which takes about
-# as long, and the checks that need no sign-off results. Flat timing and insertion delay read the top's
-# sign-off run, so they come after it. Our own checks run three at a time.
+# the top's build, and the top's sign-off beside the density deck on the unfilled GDS, the antenna deck, the
+# kit's DRC in windows (the longest step, about 50 minutes) and the checks that need no sign-off results.
+# Flat timing and insertion delay read the top's sign-off run, so they follow it.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@: > $(SIGNOFF_STATUS)
 	@start=$$(date +%s); \
 	$(call signoff_step,engine-views); \
 	{ $(call signoff_step,signoff-engine-run); } & \
-	{ $(call signoff_step,release12-build); } & \
+	{ $(call signoff_step,release13-build); } & \
 	wait; \
-	{ $(call signoff_step,signoff-release12); } & \
-	{ $(call signoff_step,release12-chip-density-fails); } & \
-	{ for group in "scan-shift-engine release12-scan-shift-chip release12-reset-x" \
-	  "release12-slot-latency release12-tm2-spacing release12-utilization" \
-	  "scan-shift-engine-fails release12-scan-shift-chip-fails release12-reset-x-fails" \
-	  "release12-slot-latency-fails release12-tm2-spacing-fails release12-utilization-fails" \
-	  "release12-chip-density"; do \
+	{ $(call signoff_step,signoff-release13); \
+	  for step in release13-flat-timing release13-insertion-delay release13-flat-timing-fails \
+	    release13-insertion-delay-fails; do { $(call signoff_step,$$step); } & done; wait; } & \
+	{ $(call signoff_step,release13-chip-density-fails); } & \
+	{ $(call signoff_step,release13-antenna-gds); } & \
+	{ $(call signoff_step,release13-drc-windows); } & \
+	{ for group in "scan-shift-engine release13-scan-shift-chip release13-reset-x" \
+	  "release13-slot-latency release13-tm2-spacing release13-utilization" \
+	  "scan-shift-engine-fails release13-scan-shift-chip-fails release13-reset-x-fails" \
+	  "release13-slot-latency-fails release13-tm2-spacing-fails release13-utilization-fails" \
+	  "release13-chip-density release13-antenna-gds-fails release13-drc-windows-fails"; do \
 	  for step in $$group; do { $(call signoff_step,$$step); } & done; wait; done; } & \
 	wait; \
-	for step in release12-flat-timing release12-insertion-delay release12-flat-timing-fails \
-	  release12-insertion-delay-fails; do { $(call signoff_step,$$step); } & done; wait; \
-	$(call signoff_step,release12-handoff); \
+	$(call signoff_step,release13-handoff); \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS)
 	@! grep -q '^FAIL' $(SIGNOFF_STATUS)

@@ -41,6 +41,20 @@ demmin_chip-release12,setup_slack_ns,0.450675
 demmin_chip-release12,synth_cells,12261
 demmin_chip-release12,timed_endpoints,22332
 demmin_chip-release12,wire_length_um,1.80913e+06
+demmin_chip-release13,bench_frame_cycles,3093
+demmin_chip-release13,cell_area_um2,353647
+demmin_chip-release13,core_area_um2,3.74562e+06
+demmin_chip-release13,die_area_um2,7.0756e+06
+demmin_chip-release13,excepted_endpoints,7070
+demmin_chip-release13,exceptions,24
+demmin_chip-release13,hold_slack_ns,0.031044
+demmin_chip-release13,max_delays_ns,10
+demmin_chip-release13,period_ns,10
+demmin_chip-release13,power_mw,124.943
+demmin_chip-release13,setup_slack_ns,0.409743
+demmin_chip-release13,synth_cells,12261
+demmin_chip-release13,timed_endpoints,22360
+demmin_chip-release13,wire_length_um,1.5783e+06
 lzs_engine,bench_frame_cycles,256
 lzs_engine,bench_workload_from_ns,18890
 lzs_engine,bench_workload_to_ns,264900

@@ -54,6 +54,11 @@ export FOOTPRINT_TCL = $(CHIP_FLOW)/pads.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(CHIP_FLOW)/rows.tcl
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
+
+# Pad straps in fingers, and no pdngen vias over the cells' own TopVia2 (pdn.tcl). Releases 1.0 and 1.2
+# are built without them, as they were released; release 1.3 sets both.
+export CHIP_PAD_STRAP_FINGER_UM ?= 0
+export CHIP_CLEAR_PAD_VIAS ?= 0
 export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_swap.tcl
 
 # Channels between SRAMs carry the pad nets, 60 um wide
@@ -88,6 +93,9 @@ export POST_CTS_TCL = $(CHIP_FLOW)/cts_post.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
+
+# Antenna diodes at the SRAM inputs (global_route.tcl), set by release 1.3 only
+export CHIP_SRAM_DIODES ?= 0
 
 # Reports
 export SKIP_REPORT_METRICS ?= 1

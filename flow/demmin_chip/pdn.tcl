@@ -192,6 +192,33 @@ proc join_own_net {piece net layer side} {
   return [list $x1 $y1 $x2 $y2]
 }
 
+# A top metal shape wider than 30 um in both directions needs slits (Slt.c.TM1, Slt.c.TM2), and a VDD pad
+# strap is as wide as the pad's pin (65 um). With CHIP_PAD_STRAP_FINGER_UM set, such a strap is drawn as
+# fingers of at most that width, 5 um apart, so that TM2.bR holds between them too. Narrower pieces stay
+# whole, since a gap beside a core strap of their own net would leave a notch under the spacing rule.
+proc fingers {piece side width} {
+  lassign $piece x1 y1 x2 y2
+  set along_x [expr {$side in {north south}}]
+  set low [expr {$along_x ? $x1 : $y1}]
+  set high [expr {$along_x ? $x2 : $y2}]
+  if {$width <= 0 || $high - $low <= [ord::microns_to_dbu 30.0]} {
+    return [list $piece]
+  }
+  set gap [ord::microns_to_dbu 5.0]
+  set count [expr {int(ceil(double($high - $low + $gap) / ([ord::microns_to_dbu $width] + $gap)))}]
+  set step [expr {($high - $low + $gap) / $count}]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set result {}
+  for {set i 0} {$i < $count} {incr i} {
+    set a [expr {$low + $i * $step}]
+    set b [expr {$i == $count - 1 ? $high : $a + $step - $gap}]
+    set a [expr {$a / $grid * $grid}]
+    set b [expr {$b / $grid * $grid}]
+    lappend result [expr {$along_x ? [list $a $y1 $b $y2] : [list $x1 $a $x2 $b]}]
+  }
+  return $result
+}
+
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { set net VDD; set pin vdd; set pin_layer TopMetal2 }
@@ -222,8 +249,10 @@ foreach inst [$block getInsts] {
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   foreach piece [clear_of_other_net $box [expr {$net eq "VDD" ? "VSS" : "VDD"}] $strap_layer $side] {
     set piece [join_own_net $piece $net $strap_layer $side]
-    odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $strap_layer] {*}$piece STRIPE
-    puts "pad strap $net $side [$inst getName] $strap_layer [lmap value $piece {ord::dbu_to_microns $value}]"
+    foreach finger [fingers $piece $side $::env(CHIP_PAD_STRAP_FINGER_UM)] {
+      odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $strap_layer] {*}$finger STRIPE
+      puts "pad strap $net $side [$inst getName] $strap_layer [lmap value $finger {ord::dbu_to_microns $value}]"
+    }
   }
 }
 
@@ -264,6 +293,41 @@ foreach orient {R90 R270} {
 
 pdngen
 $metal5 setDirection HORIZONTAL
+
+# The VDD pads and the bond pads carry their own TopVia2 between TopMetal1 and TopMetal2, and pdngen
+# puts its own arrays over them where a strap crosses, which breaks TV2.a and TV2.b. With
+# CHIP_CLEAR_PAD_VIAS set, those arrays are removed. The straps join those cells on TopMetal2.
+if {$::env(CHIP_CLEAR_PAD_VIAS)} {
+  set covered {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_IOPadVdd" || [string match bondpad* [[$inst getMaster] getName]]} {
+      lappend covered [$inst getBBox]
+    }
+  }
+  set removed 0
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+        if {[[$via getTopLayer] getName] ne "TopMetal2"} {
+          continue
+        }
+        foreach outline $covered {
+          if {[$shape xMax] > [$outline xMin] && [$shape xMin] < [$outline xMax] &&
+              [$shape yMax] > [$outline yMin] && [$shape yMin] < [$outline yMax]} {
+            odb::dbSBox_destroy $shape
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "pad vias removed: $removed"
+}
 
 # The flow runs pdngen once more after this script, which must then find only finished shapes
 pdngen -reset

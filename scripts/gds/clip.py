@@ -22,6 +22,21 @@ def pieces(window, die, band):
     return boxes
 
 
+def write_clip(layout, top, boxes, output):
+    """Writes the boxes of the top cell as a cell of the top's name, its first level flattened."""
+    name = top.name
+    clips = layout.multi_clip(top.cell_index(), boxes)
+    top.name = name + "_full"
+    clipped = layout.create_cell(name)
+    for index in clips:
+        clipped.insert(db.CellInstArray(index, db.Trans()))
+    clipped.flatten(1, True)
+    options = db.SaveLayoutOptions()
+    options.select_cell(clipped.cell_index())
+    options.write_context_info = False
+    layout.write(output, options)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
@@ -37,18 +52,7 @@ def main():
     window = db.DBox(*(float(value) for value in args.window.split(","))).to_itype(layout.dbu)
     die = seal_fill.die_box(layout, top)
     boxes = pieces(window, die, round(args.band / layout.dbu))
-
-    clips = layout.multi_clip(top.cell_index(), boxes)
-    top.name = args.top + "_full"
-    clipped = layout.create_cell(args.top)
-    for index in clips:
-        clipped.insert(db.CellInstArray(index, db.Trans()))
-    clipped.flatten(1, True)
-
-    options = db.SaveLayoutOptions()
-    options.select_cell(clipped.cell_index())
-    options.write_context_info = False
-    layout.write(args.output, options)
+    write_clip(layout, top, boxes, args.output)
     print(f"clip: {args.output}, " + " ".join(str(box.to_dtype(layout.dbu)) for box in boxes))
 
 

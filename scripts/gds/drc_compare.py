@@ -11,6 +11,16 @@ import clip
 DBU = 0.001
 
 
+def item_box(item):
+    """The bounding box of a report item's shapes, empty if it has none."""
+    box = db.DBox()
+    for value in item.each_value():
+        for kind in ("box", "polygon", "edge_pair", "edge", "path"):
+            if getattr(value, "is_" + kind)():
+                box += getattr(value, kind)().bbox()
+    return box
+
+
 def markers(path, top, cuts, margin):
     """Bounding boxes of each rule's markers by cell, less those of the top cell at a cut edge.
 
@@ -21,11 +31,7 @@ def markers(path, top, cuts, margin):
     database.load(path)
     found = {}
     for item in database.each_item():
-        box = db.DBox()
-        for value in item.each_value():
-            for kind in ("box", "polygon", "edge_pair", "edge", "path"):
-                if getattr(value, "is_" + kind)():
-                    box += getattr(value, kind)().bbox()
+        box = item_box(item)
         if box.empty():
             continue
         cell = database.cell_by_id(item.cell_id()).qname()

@@ -48,6 +48,11 @@ TOP_METAL_UNITS = [
 
 TRANS_SPACE = {"feol": 1.1, "metal": 1.0, "top": 4.9}  # GFil.f, MFil.d, TM1Fil.d
 
+# Least space between two fill shapes of a layer, measured corner to corner as the rules measure it:
+# AFil.b, GFil.c, MFil.b, TM1Fil.b and TM2Fil.b
+FILL_SPACE = {"Activ": 0.42, "GatPoly": 0.8, "Metal1": 0.42, "Metal2": 0.42, "Metal3": 0.42, "Metal4": 0.42,
+              "Metal5": 0.42, "TopMetal1": 3.0, "TopMetal2": 3.0}
+
 # Metal fill aims each tile at the middle of the global limits: M1.j and Mn.j 35%, M1.k and Mn.k 60%,
 # TM1.c and TM2.c 25%, TM1.d and TM2.d 70%. Where a tile's own metal already reaches that, it gets no
 # fill. Activ and GatPoly are filled wherever they fit, since cells give most of their density.
@@ -74,6 +79,7 @@ layout = None
 top = None
 groups = []
 fill_area = None
+corner_space = False
 
 
 def box_um(box):
@@ -200,6 +206,31 @@ def thin(units, keep):
     return kept
 
 
+def drop_corner_pairs(units):
+    """Drops the later of two units whose shapes on one layer come closer than its fill space.
+
+    fill_region_multi keeps its margin between passes along x and y but not across a corner, so two
+    boxes of different passes can meet corner to corner closer than the rule (0.41 um on Metal2 in
+    release 1.2). Units are in pass order, so the later one is dropped.
+    """
+    dropped = set()
+    for name, space in FILL_SPACE.items():
+        number = LAYERS[name][0]
+        boxes = [(index, box) for index, unit in enumerate(units) for shape, box in unit if shape == number]
+        if not boxes:
+            continue
+        close = db.Region([box for index, box in boxes]).space_check(
+            round(space / layout.dbu), False, db.Metrics.Euclidian)
+        for pair in close.each():
+            owners = []
+            for edge in (pair.first, pair.second):
+                owners += [index for index, box in boxes
+                           if box.contains(edge.p1) and box.contains(edge.p2)][:1]
+            if len(set(owners)) == 2:
+                dropped.add(max(owners))
+    return [unit for index, unit in enumerate(units) if index not in dropped]
+
+
 def fill_tile(tile):
     """Fill boxes of every group inside one tile, by layer."""
     started = time.time()
@@ -232,6 +263,8 @@ def fill_tile(tile):
             scratch_top.clear_insts()
             free = remaining
 
+        if corner_space:
+            units = drop_corner_pairs(units)
         if group["target"] is not None and units:
             filled = sum(box.area() for unit in units for number, box in unit)
             wanted = group["target"] * window.area() - drawn_area(group, window)
@@ -249,7 +282,7 @@ def die_box(layout, top):
 
 
 def main():
-    global layout, top, fill_area
+    global layout, top, fill_area, corner_space
 
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
@@ -261,6 +294,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile", type=float, default=250.0)
     parser.add_argument("--summary")
+    parser.add_argument("--corner-space", action="store_true",
+                        help="hold fill shapes to the fill space corner to corner too (release 1.3 on)")
     args = parser.parse_args()
 
     started = time.time()
@@ -316,6 +351,7 @@ def main():
     fill_area = inside.sized(-round(SEAL_CLEARANCE / layout.dbu))
 
     # Fill, tile by tile
+    corner_space = args.corner_space
     define_groups()
     step = round(args.tile / layout.dbu)
     tiles = [db.Box(x, y, min(x + step, die.right), min(y + step, die.top))

@@ -20,7 +20,10 @@ from the seal ring (Seal.b) and stays out of the nofill and slit layers and out 
 die is cut into tiles of 250 um, which four processes fill in parallel. Fill keeps half its spacing
 inside each tile, so that the fill of two tiles never comes closer than its own spacing. Each layer
 is filled in up to three passes, and each later pass uses smaller shapes in what the previous pass
-left. The sizes follow the kit's fill rules.
+left. The sizes follow the kit's fill rules. KLayout's `fill_region_multi` keeps the spacing between its passes along
+x and y but not across a corner, so with `--corner-space` (release 1.3 on) the later of two shapes that come closer
+than the layer's fill space, measured corner to corner as MFil.b measures it, is dropped. Release 1.2's sealed GDS had
+such pairs 0.41 um apart on Metal2 to Metal5.
 
 | Layers | Shapes (um) | Spacing (um) | Clearance (um) | Rules |
 |---|---|---|---|---|
@@ -47,6 +50,7 @@ Our own engine is filled like the rest of the top, with spacing to its shapes.
 | `chip-density-before` | the same deck on `6_final.gds`, for the before column of `chip-density` |
 | `chip-corner-drc` | the kit's main and extra rules on the south-west corner, with and without seal ring and fill, and fails on any marker that only the sealed GDS has |
 | `chip-seal-drc` | the kit's seal ring rules over the whole sealed die |
+| `drc-windows` | the kit's main and extra rules over the whole die in 49 overlapping windows, eight at a time (drc_windows.py); fails on any marker in the top cell or the flow's via cells |
 | `standin-gds` | a stand-in for `6_final.gds` in `build/gds/standin` |
 | `standin-*` | each chip target above, on the stand-in |
 | `standin-checks` | all of them on the stand-in |
@@ -60,8 +64,11 @@ The corner window is 400 um square and holds the corner cell, the first pads of 
 bond pads and the corner of the core. The band along the die's edge, 60 um wide, is checked with it,
 so that the seal ring and its Passiv ring stay whole. Shapes cut at the window's inner edges make
 markers of their own there, so markers of the top cell within 2 um of those edges are left out of the
-comparison. Markers that the plain window has too come from the kit's cells (bond pad against I/O
-cell, for example) and are not counted.
+comparison. Markers that the plain window has too are not counted. Most come from the kit's cells (bond
+pad against I/O cell, for example), but the comparison would also pass over a fault of the flow's own
+that both windows hold, as release 1.2's pdngen vias over the VDD pads' own (TV2.a, TV2.b) were, had they
+lain in this window. `drc-windows` judges every marker in the top cell and the flow's vias instead, with
+no comparison, over the whole die.
 
 ## Results
 
