@@ -45,28 +45,34 @@ def cut_window(source, top_name, window, output):
 
 
 def run_window(arguments, index, window):
-    """Cuts one window and runs the kit's decks on it; returns the report and the seconds taken."""
+    """Cuts one window and runs the kit's decks on it; returns the report, the seconds taken and the attempts.
+
+    KLayout has crashed while freeing its layout after a deck had finished (signal 11, one window of 49 in
+    run release13-02), so a window whose decks stop without finishing runs once more, and fails after that.
+    """
     started = time.time()
     name = f"window_{index:02d}"
     gds = os.path.join(arguments.out, name + ".gds")
     folder = os.path.join(arguments.out, name)
-    log = os.path.join(arguments.out, name + ".log")
     cut_window(arguments.gds, arguments.top, window, gds)
     command = [sys.executable, arguments.deck, f"--path={gds}", f"--topcell={arguments.top}", "--mp=1",
                "--no_density", f"--run_dir={folder}"]
-    with open(log, "w") as handle:
-        subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout)
-    with open(log) as handle:
-        text = handle.read()
-    for line in ("Running IHP-SG13G2 main checks", "Completed running Sg13g2_maximal checks",
-                 "Total DRC Run time"):
-        if line not in text:
-            raise RuntimeError(f"{name}: the decks did not finish ('{line}' missing), see {log}")
     report = os.path.join(folder, f"{name}_{arguments.top}_full.lyrdb")
-    if not os.path.isfile(report):
-        raise RuntimeError(f"{name}: the decks wrote no report, see {log}")
-    os.remove(gds)
-    return report, time.time() - started
+    for attempt in (1, 2):
+        log = os.path.join(arguments.out, f"{name}.log" if attempt == 1 else f"{name}_{attempt}.log")
+        if os.path.exists(report):
+            os.remove(report)
+        with open(log, "w") as handle:
+            subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+        with open(log) as handle:
+            text = handle.read()
+        missing = [line for line in ("Running IHP-SG13G2 main checks", "Completed running Sg13g2_maximal checks",
+                                     "Total DRC Run time") if line not in text]
+        if not missing and os.path.isfile(report):
+            os.remove(gds)
+            return report, time.time() - started, attempt
+    raise RuntimeError(f"{name}: the decks did not finish twice ('{missing[0] if missing else 'report'}' "
+                       f"missing), see {log}")
 
 
 def markers(report, top, die, window, margin):
@@ -123,6 +129,9 @@ def main():
             futures = {pool.submit(run_window, arguments, index, box): index for index, box in enumerate(boxes)}
             for future in concurrent.futures.as_completed(futures):
                 results[futures[future]] = future.result()
+                report, seconds, attempts = results[futures[future]]
+                if attempts > 1:
+                    print(f"note: window_{futures[future]:02d} ran again after its decks stopped without finishing")
         found = []
         for index, box in enumerate(boxes):
             found += markers(results[index][0], arguments.top, die.to_dtype(0.001), box.to_dtype(0.001),
@@ -131,7 +140,7 @@ def main():
         print(f"FAIL {NAME}: cannot run: {error}")
         return 1
     print(f"{NAME}: {len(boxes)} windows of {arguments.size:g} um in {time.time() - started:.0f} s "
-          f"(longest {max(seconds for report, seconds in results.values()):.0f} s)")
+          f"(longest {max(seconds for report, seconds, attempts in results.values()):.0f} s)")
 
     # Markers that two windows both hold are counted once
     own_patterns = [pattern.format(top=arguments.top) for pattern in OWN_CELLS]
