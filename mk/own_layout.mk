@@ -202,14 +202,18 @@ antenna-gds-fails:
 	@echo "antenna-gds-fails: the wire without a diode was rejected"
 
 # The kit's main and extra rules over the whole die, in windows
-# Pad.fR is a recommended rule (metal leaving a pad opening over 7 um at least). The kit's pad cells
-# meet their bond pad with a pin strip 3 um long, so every pad shows it in the top cell, where the two
-# cells join. Its markers are listed and fail nothing.
+# Three rules are listed and fail nothing. Pad.fR and Pad.d1R are recommended rules between a bond pad and
+# its kit pad cell: the cells meet their bond pad with a pin strip 3 um long against a 7 um metal exit,
+# and hold Activ 8.1 um from the pad opening against 11.2 um. Sign-off leaves Pad.fR aside there too.
+# Seal.n asks for a closed Passiv ring round the seal ring, which no window holds whole; sign-off's DRC
+# judges it over the whole die.
 DRC_GDS ?= $(CHIP_RESULTS)/6_final_sealed.gds
 DRC_OUT = $(OWN_LAYOUT)/drc_windows
 DRC_JOBS ?= 8
 DRC_WINDOWS = $(PYTHON_EXE) $(ROOT)/scripts/gds/drc_windows.py --jobs $(DRC_JOBS) \
-	--listed 'Pad.fR_*=recommended 7 um metal exit from a bond pad, which the pad cells give as a 3 um pin strip'
+	--listed 'Pad.fR_*=recommended 7 um metal exit from a bond pad, which the pad cells give as a 3 um pin strip' \
+	--listed 'Pad.d1R=recommended 11.2 um from a pad opening to Activ, which the pad cells hold at 8.1 um' \
+	--listed 'Seal.n=a closed Passiv ring round the seal ring, judged over the whole die by sign-off'
 
 .PHONY: drc-windows drc-windows-fails
 

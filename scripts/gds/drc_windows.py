@@ -29,11 +29,15 @@ NAME = "drc_windows"
 OWN_CELLS = ("{top}", "VIA_*", "via*")
 
 
-def windows(die, size, overlap):
-    """Boxes of at most size, overlapping by overlap, that cover the die."""
+def windows(die, size, overlap, grid):
+    """Boxes of about size, overlapping by overlap, that cover the die, with edges on the grid.
+
+    A cut off the manufacturing grid would leave every shape that it crosses off the grid too.
+    """
     def steps(low, high):
         count = max(1, -(-(high - low - overlap) // (size - overlap)))
         step = -(-(high - low - overlap) // count)
+        step = -(-step // grid) * grid
         return [(low + i * step, min(low + (i + 1) * step + overlap, high)) for i in range(count)]
     return [db.Box(x1, y1, x2, y2) for x1, x2 in steps(die.left, die.right) for y1, y2 in steps(die.bottom, die.top)]
 
@@ -76,7 +80,11 @@ def run_window(arguments, index, window):
 
 
 def markers(report, top, die, window, margin):
-    """Markers of one window as (rule, cell, place), the place in the die for the top cell's."""
+    """Markers of one window as (rule, cell, box in the cell), less those that the window's cut made.
+
+    A cut shape or a cell that the cut made a variant of (its name carries a '$') gives markers along the
+    cut, so such a marker is dropped when its place in the top cell lies within the margin of a cut edge.
+    """
     database = rdb.ReportDatabase()
     database.load(report)
     inside = db.DBox(window).enlarged(-margin, -margin)
@@ -86,11 +94,20 @@ def markers(report, top, die, window, margin):
         box = drc_compare.item_box(item)
         if box.empty():
             raise RuntimeError(f"{report}: a marker without a shape")
-        cell = database.cell_by_id(item.cell_id()).name()
+        cell = database.cell_by_id(item.cell_id())
         rule = database.category_by_id(item.category_id()).name().strip("'")
-        if cell == top and not inside.contains(box.center()) and die_inside.contains(box.center()):
-            continue
-        found.append((rule, cell.split("$")[0], box))
+        if cell.name() == top or "$" in cell.name():
+            place = box
+            walker = cell
+            while walker.name() != top:
+                references = list(walker.each_reference())
+                if not references:
+                    raise RuntimeError(f"{report}: no place given for cell {walker.name()}")
+                place = place.transformed(references[0].trans)
+                walker = database.cell_by_id(references[0].parent_cell_id)
+            if not inside.contains(place.center()) and die_inside.contains(place.center()):
+                continue
+        found.append((rule, cell.name().split("$")[0], box))
     return found
 
 
@@ -120,7 +137,8 @@ def main():
         if layout.cell(arguments.top) is None:
             raise RuntimeError(f"{arguments.gds} has no cell {arguments.top}")
         die = seal_fill.die_box(layout, layout.cell(arguments.top))
-        boxes = windows(die, round(arguments.size / layout.dbu), round(arguments.overlap / layout.dbu))
+        boxes = windows(die, round(arguments.size / layout.dbu), round(arguments.overlap / layout.dbu),
+                        round(1.0 / layout.dbu))
         del layout
         os.makedirs(arguments.out, exist_ok=True)
         started = time.time()
