@@ -1254,3 +1254,48 @@ The engine is release 1.0's. Release 1.2 is signed off with signoff/demmin_chip_
 In run release12-01 the top has 11,395 logic cells, 97 more than release 1.1, and the flow closed it as it closed
 release 1.0: setup +0.451 ns at the slow corner (a ``mem_dq`` enable at its pin), hold +0.041 ns at the fast corner,
 clock insertion at most 2.78 ns, and eight chains of 780 to 782 flops.
+
+Release 1.3: layout corrections
+-------------------------------
+
+Release 1.3 is release 1.2's RTL, the same patched copy, laid out again with four corrections to the top's layout.
+The kit's decks found the faults in release 1.2's sealed GDS outside what sign-off judges: the extra rules, which
+sign-off leaves out on a design of this size, and antenna ratios counted with the wire and gates inside the SRAMs. The
+engine is release 1.0's. ``make release13-build`` lays the top out and seals it, and signoff/demmin_chip_release13.toml
+(``name = "demmin_chip-release13"``) signs it off with the top's locked limits. The corrections are switched on by
+release 1.3's make arguments alone, so releases 1.0 and 1.2 still build as they were released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Fault in release 1.2
+     - Cause
+     - Correction
+   * - TV2.a and TV2.b, TopVia2 width and space, at every VDD pad and at the bond pads of the supply pads
+     - The second pdngen pass joins TopMetal1 and TopMetal2 wherever one net has both, and that includes the VDD pads'
+       rails and the bond pads, which carry their own TopVia2 arrays at the same place. The two arrays overlap.
+     - pdn.tcl removes every pdngen TopVia2 array over a VDD pad or a bond pad (``CHIP_CLEAR_PAD_VIAS``). The straps
+       join those cells on TopMetal2. The VSS pads' rail has no TopVia2 of its own and keeps the arrays.
+   * - Slt.c.TM2, TopMetal2 over 30 um wide without slits, at every VDD pad strap
+     - A VDD pad strap is as wide as the pad's TopMetal2 pin, 65 um.
+     - A strap wider than 30 um is drawn as fingers of 20 um at most, 5 um apart (``CHIP_PAD_STRAP_FINGER_UM``).
+   * - M2Fil.b to M5Fil.b, fill to fill space, in the core
+     - KLayout's ``fill_region_multi`` keeps its margin between passes along x and y but not across a corner. Two
+       1.2 um squares of different passes met corner to corner 0.41 um apart.
+     - seal_fill.py ``--corner-space`` drops the later of two fill shapes that come closer than the layer's fill
+       space, measured corner to corner.
+   * - Antenna ratio over 200 on seven nets into SRAM inputs (221 to 261 on Metal3 and Metal4)
+     - An SRAM's LEF gives its inputs' gate area but only part of the wire inside, which takes up to 41% of the limit,
+       so the flow's repair passed these nets. The tie cells of the BIST inputs stood up to 300 um from their pins.
+     - A diode beside each SRAM input, one row outside the halo of its edge, and each SRAM tie cell moved there too
+       (``CHIP_SRAM_DIODES``), before global routing.
+
+Two checks of our own cover what showed the faults (the README, section Using it). The antenna check runs a
+stricter copy of the kit's antenna deck on the sealed GDS, which counts a diode or driver only from the layer that
+joins it. The DRC check runs the kit's main and extra rules on overlapping windows that cover the whole die, eight at
+a time.
+
+In run release13-02 the top keeps release 1.2's 11,395 logic cells and gains 2,428 diodes at the SRAM inputs, beside
+the engine's 512 and the 68 of the flow's own repair. The flow closed it with setup +0.410 ns at the slow corner (a ``mem_dq`` enable at its
+pin), hold +0.031 ns at the fast corner, clock insertion at most 2.75 ns, and eight chains of 780 to 782 flops.

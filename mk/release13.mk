@@ -46,7 +46,7 @@ release13-handoff: release13-build
 $(eval $(call release_checks,release13,RELEASE13,$(ROOT)/designs/demmin_chip_release12.json))
 
 # Documents generated from release 1.3's layout: the pad list, the floorplan record and the layout picture
-RELEASE13_RUN ?= release13-01
+RELEASE13_RUN ?= release13-02
 .PHONY: release13-pad-list release13-floorplan-record release13-picture
 release13-pad-list: release13-finish
 	@$(MAKE) --no-print-directory pad-list PAD_LIST_ODB=$(RELEASE13_RESULTS)/6_final.odb PAD_LIST_RUN=$(RELEASE13_RUN)

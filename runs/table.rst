@@ -340,3 +340,27 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean at every level)
      - 62.5%
+   * - release13-01
+     - demmin_chip (release 1.3)
+     - GDS: the first layout with the corrections; sign-off's DRC failed TM1.b and TM2.b at split VSS straps, the
+       stricter antenna deck two gates (202, 222)
+     - 192
+     - 29,174 (engine 17,779, top 11,395)
+     - top +0.369
+     - 0
+     - top +0.033
+     - 0
+     - 5 sign-off DRC markers
+     - 62.8%
+   * - release13-02
+     - demmin_chip (release 1.3)
+     - GDS: release 1.3 signed off, SIGNOFF PASS (30 checks, recorded), no antenna gate over 200, no DRC window
+       marker of ours
+     - 192
+     - 29,174 (engine 17,779, top 11,395)
+     - engine +0.209; top +0.410
+     - 0
+     - engine +0.047; top +0.031
+     - 0
+     - 0 (DRC clean)
+     - 62.8%
