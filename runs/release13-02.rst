@@ -64,4 +64,11 @@ items). Judged so, with window_22 run again by hand, the 49 reports hold no mark
    kit    Pad.kR             bondpad_*       144   TopVia2 under the platform's bond pad, recommended
    kit    Pad.d1R, Pad.aR    kit cells        34
 
-The run of ``make signoff`` that follows (make-signoff-07) runs the corrected check on a build of its own.
+The corrected check passed in run make-signoff-07 on a build whose top database equals this one
+(runs/make-signoff-07.rst).
+
+Release runs
+------------
+
+``signoff run --release`` passed on this build at both levels: ``SIGNOFF PASS demmin_chip-release13: 31 passed``
+(record 16 of 16) and ``SIGNOFF PASS lzs_engine: 28 passed``.

@@ -364,3 +364,15 @@ the run stopped before global and detailed routing. Cell counts are logic cells,
      - 0
      - 0 (DRC clean)
      - 62.8%
+   * - make-signoff-07
+     - lzs_engine and demmin_chip (release 1.3)
+     - release 1.3: make signoff in one call at commit 3e84663, the top's database of release13-02 rebuilt byte for
+       byte, SIGNOFF PASS at both levels, every own check, the antenna deck and the DRC windows among them
+     - 192
+     - 29,174 (engine 17,779, top 11,395)
+     - engine +0.209; top +0.410
+     - 0
+     - engine +0.047; top +0.031
+     - 0
+     - 0 (DRC clean at every level)
+     - 62.8%

@@ -30,7 +30,11 @@ Release 1.3 is signed off on the build of run release13-02 (runs/release13-02.rs
 ones among them: a stricter copy of the kit's antenna deck over the sealed GDS found no gate over the limit, and the
 kit's main and extra rules in windows over the whole die found no marker in the top cell or the flow's vias. On release
 1.2's GDS the same antenna deck failed six gates at 224 to 260, and windows cut from it showed the TV2, Slt.c.TM2 and
-fill faults (runs/release13-01.rst).
+fill faults (runs/release13-01.rst). `signoff run --release` then passed on `demmin_chip-release13` on that build (31
+checks, record 16 of 16) and on `lzs_engine` (28 checks). One `make signoff` call from a clean checkout of commit
+3e84663 (run make-signoff-07, 90 minutes, runs/make-signoff-07.rst) then built and signed off both levels, every one of
+its 27 steps passing, rebuilt the top's final database of release13-02 byte for byte, and wrote the hand-off views of
+release 1.3.
 
 Release 1.2 (run release12-01 and make-signoff-06, SIGNOFF PASS) stays buildable by `make release12-build` and `make
 signoff-release12`, and release 1.0 (run make-signoff-04) by `make chip-build` and `make signoff-chip`. The flow's
@@ -43,7 +47,8 @@ eco/eco1/eco1_checks.mk and signoff/demmin_chip_eco1.toml stay in the tree outsi
 stand at commit fd0ac4f.
 
 The table gives release 1.3's figures, from run release13-02 (the top) and the engine's sign-off on the same build,
-which is release 1.0's engine database, unless the row names another run.
+which is release 1.0's engine database, unless the row names another run. make-signoff-07 built the same databases,
+and its sign-off matched those figures (record 16 of 16).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -87,6 +92,8 @@ which is release 1.0's engine database, unless the row names another run.
   8.1 um from the opening against 11.2 um), and Seal.n, which needs the whole seal ring and which sign-off's DRC judges
   over the die. Markers inside the kit's cells are counted and not judged. The antenna check lets a gate up to a
   ratio of 220 stand (none in release 1.3).
+- KLayout stopped without finishing on one DRC window in each of the two whole-die runs (a crash with signal 11 in
+  the first), so the check runs such a window once more, and fails if it stops again.
 - The flow's antenna repair counts a driver or diode wherever it joins a net, so a new route can leave a gate whose
   driver joins only through a higher metal just over the limit. Run release13-01 had one at 202, which the stricter
   deck found and the repair did not. Every SRAM input has its own diode for that reason.
@@ -114,9 +121,10 @@ fill), runs the sign-off command on both, our own checks on release 1.3 with eac
 writes the hand-off views of release 1.3 (GDS, LEF, Liberty per corner, netlist, sign-off's SPEF per corner and the SDC
 of each mode, with a manifest of checksums) to `build/handoff/`. The engine's sign-off runs beside the top's build,
 and the top's sign-off beside the density deck on the unfilled GDS, the antenna deck, the kit's DRC in windows and the
-checks that need no sign-off results. It prints one PASS or FAIL line for each step. For release 1.2, run make-signoff-06 took 70 minutes at 8 threads
-(the engine's flow 21, the top's 26, the top's sign-off beside our checks about 21). The kit's DRC in windows adds about
-50 minutes beside the top's sign-off. Other targets:
+checks that need no sign-off results. It prints one PASS or FAIL line for each step. Run make-signoff-07 took 90 minutes in one call from a clean checkout at
+8 threads: the engine's flow 17 minutes (its sign-off then ran beside the top's build), the top's flow 26 minutes from
+synthesis to the sealed GDS (9 of them in routing and 7 in the timing ECO), and the kit's DRC in windows 48 minutes,
+beside the top's sign-off and our other checks. Other targets:
 
 | Target | What it does |
 |---|---|
